@@ -1,0 +1,190 @@
+=========================
+Fagaras-BTK Design Review
+=========================
+
+1 Scope
+=======
+
+The plan was reviewed before design work against the statement of work alone. Concrete cases were
+worked through the plan step by step, covering ordinary operation, limits, errors and mode changes,
+and the timing, area, clock and power budgets. Only faults that a failing case could show were kept.
+Findings R1 to R12 come from that review. R13 onwards were found while the specification, the
+reference model and the pipeline timing were written, and were reviewed the same way.
+
+2 Findings
+==========
+
+The table below lists every finding with its failing case, its severity, the fix or the reason for
+none, and the test or run that covers it.
+
+.. list-table:: Review findings
+   :header-rows: 1
+   :widths: 5 40 8 30 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - R1
+     - One read of four sums fed both engines, so the second element of each engine waited a whole
+       8-cycle step after the CORDIC. Counted through the planned stages, its command left 38 cycles
+       after the read, over the limit of 32.
+     - serious
+     - The extractor reads two elements in each 8-cycle frame, locked to the engines, and engine 1
+       runs one cycle behind engine 0. A set meets at most one bubble in 8 cycles. The latency is 25
+       or 26 cycles.
+     - bench workload run, ``latency_cycles`` checked against 32 for every element
+   * - R2
+     - An extractor read in the bubble's port 1 cycle collided with the port 0 write of the beat
+       accepted three cycles earlier. A half select changed at the boundary sent the last three beats
+       of an interval into the new open half, so elements 244 to 255 lost one set.
+     - serious
+     - The specification states the 3-edge distance from port 1 read to port 0 write. The extractor
+       reads in the bubble's port 0 cycle, and the half select and first-set flag travel with each
+       beat.
+     - bench run: saturating stream across a boundary, elements 244 to 255 checked against the model,
+       and back-to-back sets during a pass
+   * - R3
+     - A coasting element still wrote the covariance computed for a measurement it did not take.
+       After ten coasting intervals (q = 1, R = 10) its gain was 0.27 where the filter gives 0.58, so
+       it recovered slowly and left the model.
+     - serious
+     - Updated and predicted covariance are both kept until the magnitude compare, and the covariance
+       writes come after the measurement step.
+     - bench run: an element below MAG_THRESHOLD for ten intervals, then restored, against the model.
+       Model test of a coasting element
+   * - R4
+     - The request pin flop still held an answered request in the cycle after the acknowledge, so the
+       port started the same access again and every later answer was one request behind.
+     - serious
+     - Four-phase request and acknowledge. ``cfg_ack`` stays high until ``cfg_req`` falls.
+     - bench run: back-to-back register accesses, and a read after a write to the same address
+   * - R5
+     - One engine needed 1,024 state words and 2,048 update cycles, three engines needed an eighth
+       macro and an interval of 32/3 sets, and the sizing rule could pick either.
+     - serious
+     - A table per engine count gives banks, macros, shortest interval and update limit. Cell counts
+       exclude taps, and the locked limits change if the trial synthesis sets another count.
+     - trial synthesis run record with the count for each value tried
+   * - R6
+     - A write of INTERVAL_SETS below the floor let boundaries outrun the engines. A stretched last
+       set brings the next boundary 16 cycles early, so an update limit of 1,280 cycles was too loose.
+     - serious
+     - A write below the floor stores the floor, which is also the reset value. The update limit is
+       80 × 16 − 16 = 1,264 cycles.
+     - bench run: a write of 8 reads back 16. Workload run with a stretched last set and its
+       ``update_cycles``. Model test of the floor
+   * - R7
+     - An asynchronously asserted reset changed flops between edges. At ``rst_cfg_n`` it could tear a
+       calibration write in flight, and at ``rst_trk_n`` it could drop ``cfg_ack`` or ``smp_ready``
+       inside the far side's capture window.
+     - serious
+     - Each reset is synchronized and applied synchronously, and a reset of one domain clears only its
+       own side. The request fields are held in a register without reset, and a write in flight at
+       ``rst_cfg_n`` may complete without an acknowledge.
+     - bench runs: each reset alone in mid-traffic and in each cycle of a register transfer, and an
+       access in the first cycle after each reset ends
+   * - R8
+     - Reset synchronizers on the scan chains reset their domain whenever shift moved a 0 through
+       them.
+     - serious
+     - The synchronizers pass the pin through in ``test_mode``, and the shift mode holds both resets
+       at 1.
+     - scan shift simulation through every chain
+   * - R9
+     - A lane gated when idle stopped its bank's clock in the cycles in which the extractor read it,
+       and a gated calibration table lost register writes.
+     - serious
+     - A macro's clock gate is enabled for every access, including a read due in the next cycle. The
+       calibration table is on an ungated branch, and the specification names the gate behind every
+       macro clock pin.
+     - bench run: reads of finished sums between sets, calibration writes with the formatter idle.
+       Gate-level simulation
+   * - R10
+     - Clipping I and Q separately turned 40,000 + 20,000j into a phase 4.8 degrees off, with nothing
+       to flag it.
+     - minor
+     - An overflowing component writes −32768 for the rest of the interval, the element coasts, and
+       STATUS counts it.
+     - bench run: an element driven past full scale. Model test of the overflow code
+   * - R11
+     - Port 1 of both memory types has address pins on the south face as well, not only on the north
+       and east faces as planned.
+     - minor
+     - The plan was corrected, and the lane's read address and the calibration table's addr1[7:4]
+       have routes in the bands.
+     - floorplan check of macro pin access on the placed design
+   * - R12
+     - Block met5 straps take the layer that the top uses for power.
+     - rejected
+     - The memories block met4 except at their ring sides, so the rings can be joined only from met5.
+       The block's met5 carries power alone, on the chip's pitch and offset, so the top's grid
+       continues through it. Signals stay on met1 to met4.
+     - sign-off routing check (no signal above met4). Integration notes give the met5 pitch and offset
+   * - R13
+     - With the rate stored per interval, a change of INTERVAL_SETS while tracking left the stored rate
+       in the old unit, so an element coasting across the change moved on the wrong slope.
+     - serious
+     - The rate is kept in turns per set, and the prediction step is (N_prev + N_cur)/2 sets, so no
+       rescaling is needed.
+     - bench run: INTERVAL_SETS changed while some elements coast, against the model. Model test of an
+       interval change with coasting elements
+   * - R14
+     - After ``rst_trk_n`` in mid-set, the rest of the set was accumulated from beat 0 onwards into
+       the wrong elements.
+     - serious
+     - After a reset, beats are discarded until ``smp_first``. An early ``smp_first`` restarts the set
+       with the same set index.
+     - bench run: reset in mid-set. Model test of a reset in mid-set
+   * - R15
+     - A set offered in a bubble cycle during a pass meets 10 bubbles, so its last beat is accepted 73
+       cycles after the first is offered, not within the planned 72.
+     - minor
+     - None needed, because the limit is 80. The specification states 73.
+     - bench workload run, ``set_cycles`` against 80, with sets offered in every phase of the frame
+   * - R16
+     - The lead uses the rate just updated, so its multiplication follows the rate update, and the
+       engine step takes 8 cycles where the latency budget planned 5.
+     - minor
+     - The budget was recounted at 25 or 26 cycles, within 32.
+     - bench workload run, ``latency_cycles``
+   * - R17
+     - An early ``smp_first`` within 3 beats of a set's start made a port 1 read of a word whose new
+       sum was still in the lane pipeline, so the set lost a product.
+     - serious
+     - The lane forwards its last three sums.
+     - bench run: ``smp_first`` repeated within 3 beats, against the model
+   * - R18
+     - With the open shadow loaded one cycle after the boundary cycle, a beat accepted at the next
+       edge was scaled with the old PRODUCT_SHIFT.
+     - serious
+     - The shadows load at the edge that ends the boundary cycle.
+     - bench run: PRODUCT_SHIFT changed with back-to-back sets, against the model
+   * - R19
+     - A register access caught by ``rst_trk_n`` lost its answer level in the reset, so the host
+       waited for an acknowledge that never came, and a request level still high after the reset
+       started a stale access.
+     - serious
+     - The clk_trk reset holds the answer level high until the request level is seen low. A request
+       caught by the reset is acknowledged without effect, and no stale request starts an access. The
+       host restores its configuration after the reset.
+     - bench run: ``rst_trk_n`` in each cycle of a register transfer
+   * - R20
+     - An early ``smp_first`` in a set other than the first leaves the products of the abandoned beats
+       in their sums.
+     - minor
+     - None. The abandoned beats hold real samples of the same elements, and STATUS.FRAME_ERR flags
+       the interval.
+     - bench run: framing errors against the model. Model test of an early ``smp_first``
+   * - R21
+     - The 18-bit rate saturates at 2^-8 turns per set, and a faster element is tracked with a lag.
+     - minor
+     - None. The phase ramp from platform motion stays well below it, and the specification states
+       the range.
+     - model test of a steady ramp, which fails on a ramp beyond the range
+   * - R22
+     - ``STATUS`` bits 31 to 24 were write-1-to-clear, overlapping bit 24 of the 9-bit weak count.
+     - minor
+     - Only bit 31 is write-1-to-clear.
+     - bench run: all ones written to STATUS and read back

@@ -1,0 +1,19 @@
+// ---------------------------------------------------------------------------
+// btk_clock_gate.sv: latch-based clock gate cell wrapper
+// ---------------------------------------------------------------------------
+
+module btk_clock_gate (
+  input  logic clock,
+  input  logic enable,
+  input  logic test_enable,
+  output logic gated_clock
+);
+
+  sky130_fd_sc_hd__sdlclkp_4 u_gate (
+    .CLK  (clock),
+    .GATE (enable),
+    .SCE  (test_enable),
+    .GCLK (gated_clock)
+  );
+
+endmodule

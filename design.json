@@ -46,6 +46,8 @@
   "bench": {
     "top": "btk_tb",
     "files": [
+      "tb/btk_tb_host.sv",
+      "tb/btk_tb_stream.sv",
       "tb/btk_tb.sv"
     ],
     "inc": [],
@@ -54,7 +56,17 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=saturate",
+      "+test=coast",
+      "+test=registers",
+      "+test=calibration",
+      "+test=framing",
+      "+test=gaps +seed=3",
+      "+test=reset_trk",
+      "+test=reset_cfg",
+      "+test=reset_both",
+      "+test=limits"
     ]
   },
   "spec": "doc/spec.rst",

@@ -89,10 +89,12 @@ module btk_cfg_port (
     end
   end
 
-  // Read data, stable on the far side while the answer level is high
+  // Read data, stable on the far side while the answer level is high.
+  // A write answers 0 from this side, so a write cut by rst_trk_n never
+  // returns the far side's stale read data.
   always_ff @(posedge clock_cfg) begin
     if (complete) begin
-      cfg_rdata <= rdata_hold;
+      cfg_rdata <= hold_write ? 32'd0 : rdata_hold;
     end
   end
 

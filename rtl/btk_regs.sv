@@ -144,7 +144,7 @@ module btk_regs #(
     end
   end
 
-  // RESTART is taken at the boundary; a write in the same cycle lands after it
+  // RESTART is taken at the boundary, and a write in that cycle lands after it
   always_ff @(posedge clock) begin
     if (reset) begin
       restart <= 1'b0;
@@ -155,7 +155,7 @@ module btk_regs #(
     end
   end
 
-  // FRAME_ERR, write 1 to clear; a new error in the same cycle wins
+  // FRAME_ERR is cleared by writing 1, and a new error in that cycle wins
   always_ff @(posedge clock) begin
     if (reset) begin
       frame_error_sticky <= 1'b0;

@@ -6,22 +6,38 @@ SHELL  := /bin/bash
 PYTHON ?= python3
 CONFIG := signoff/btk.toml
 
-.PHONY: all test model-test cases bench-check early floorplan-check signoff
+.PHONY: all test model-test cases function early-check signoff
 
 all: test
 
--include flow/flow.mk
+include flow/flow.mk
 
+# =============================================================================
 # Function
+# =============================================================================
+
 model-test:
 	$(PYTHON) -m pytest -q tests/test_model.py
 
 cases:
 	$(PYTHON) tests/gen_cases.py
 
-bench-check:
-	signoff run $(CONFIG) --only lock,design,bench,mutants
+function:
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
+# =============================================================================
+# Continuous integration
+# =============================================================================
+
+# The placed and stitched database of ci-place, held to the constraints and taps
+early-check: $(STAGE_DIR)/3_2_scan_stitch.odb
+	signoff run $(CONFIG) --early $(STAGE_DIR)/3_2_scan_stitch.odb --out build/signoff/early
+
+test: model-test function ci-place early-check
+
+# =============================================================================
 # Sign-off
+# =============================================================================
+
 signoff:
 	signoff run $(CONFIG)

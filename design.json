@@ -46,8 +46,8 @@
   "bench": {
     "top": "btk_tb",
     "files": [
-      "tb/btk_tb_host.sv",
       "tb/btk_tb_stream.sv",
+      "tb/btk_tb_host.sv",
       "tb/btk_tb.sv"
     ],
     "inc": [],
@@ -60,14 +60,15 @@
       "+test=saturate",
       "+test=coast",
       "+test=registers",
-      "+test=calibration",
       "+test=framing",
-      "+test=gaps +seed=3",
+      "+test=calibration",
       "+test=reset_trk",
       "+test=reset_cfg",
       "+test=reset_both",
+      "+test=gaps +seed=7",
       "+test=limits"
-    ]
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/spec.rst",
   "model": "model/btk_model.py",

@@ -33,7 +33,6 @@ module btk_tb;
   localparam logic [7:0] OP_DRAIN = 8'h08;
   localparam logic [7:0] OP_RESET = 8'h09;
   localparam logic [7:0] OP_WAIT_RESET = 8'h0A;
-  localparam logic [7:0] OP_NOTE = 8'h0B;
   localparam logic [7:0] OP_TEST_MODE = 8'h0C;
   localparam logic [7:0] OP_END = 8'h0F;
 
@@ -113,12 +112,8 @@ module btk_tb;
   longint cycle = 0;
   int     boundaries;
   longint boundary_cycle;
-  logic   stream_idle;
   int     set_cycles;
   int     stream_errors;
-  int     host_requests;
-  int     host_finished;
-  logic   host_idle;
   int     host_errors;
 
   btk_tb_stream u_stream (
@@ -133,7 +128,6 @@ module btk_tb;
     .smp_ref_q      (smp_ref_q),
     .boundaries     (boundaries),
     .boundary_cycle (boundary_cycle),
-    .idle           (stream_idle),
     .set_cycles     (set_cycles),
     .errors         (stream_errors)
   );
@@ -151,9 +145,6 @@ module btk_tb;
     .cfg_wdata      (cfg_wdata),
     .cfg_ack        (cfg_ack),
     .cfg_rdata      (cfg_rdata),
-    .requests       (host_requests),
-    .finished       (host_finished),
-    .idle           (host_idle),
     .errors         (host_errors)
   );
 
@@ -165,7 +156,7 @@ module btk_tb;
   real          trk_period = 12.0;
   real          cfg_period = 40.0;
   real          cfg_phase = 3.0;
-  longint       watchdog = 400000;
+  longint       watchdog = 100000;
   int           passes;
   int           errors = 0;
   int           pushed = 0;
@@ -173,7 +164,7 @@ module btk_tb;
 
   logic [127:0] ops [0:MAX_OPS-1];
   logic [3:0]   pass_flags [0:MAX_PASSES-1];
-  logic [35:0]  commands [0:ELEMENTS*MAX_PASSES-1];
+  logic [19:0]  commands [0:ELEMENTS*MAX_PASSES-1];
   logic [71:0]  elements [0:ELEMENTS-1];
 
   task automatic fail(input string message);
@@ -187,7 +178,7 @@ module btk_tb;
   endfunction
 
   // ---------------------------------------------------------------------------
-  // Clocks
+  // Run files and clocks
   // ---------------------------------------------------------------------------
   initial begin
     if (!$value$plusargs("test=%s", test))
@@ -371,7 +362,8 @@ module btk_tb;
   endfunction
 
   always @(negedge clk_trk) begin
-    logic [35:0] expected;
+    logic [19:0] expected;
+    logic [11:0] alternate;
     int          pass;
     int          element;
     int          latency;
@@ -450,7 +442,8 @@ module btk_tb;
                          cmd_phase, pass));
         end else begin
           expected = commands[next_command];
-          element = int'(expected[31:24]);
+          element = next_command % ELEMENTS;
+          alternate = expected[15:4] + 12'(expected[3:0]);
           if (pass >= pulses)
             fail($sformatf("command of pass %0d before its cmd_boundary", pass));
           if (seen_boundaries > pass + 1)
@@ -459,23 +452,23 @@ module btk_tb;
           if (latency != 0 && latency != 1)
             fail($sformatf("pass %0d element %0d: command in cycle b+%0d, expected b+%0d or one later", pass, element,
                            int'(cycle - pass_boundary[pass]), COMMAND_OFFSET + 8 * (element >> 1) + element % 2));
-          if (cmd_element != expected[31:24])
-            fail($sformatf("pass %0d command %0d: element expected %0d, got %0d", pass, next_command % ELEMENTS,
-                           element, cmd_element));
-          else if (cmd_phase != expected[23:12] && !((expected[35:32] & COMMAND_ALTERNATE) != 0
-                                                     && cmd_phase == expected[11:0]))
+          if (int'(cmd_element) != element)
+            fail($sformatf("pass %0d command %0d: element expected %0d, got %0d", pass, element, element,
+                           cmd_element));
+          else if (cmd_phase != expected[15:4] && !((expected[19:16] & COMMAND_ALTERNATE) != 0
+                                                    && cmd_phase == alternate))
             fail($sformatf("pass %0d element %0d: phase expected %03x%s, got %03x", pass, element,
-                           expected[23:12],
-                           (expected[35:32] & COMMAND_ALTERNATE) != 0 ? $sformatf(" or %03x", expected[11:0]) : "",
+                           expected[15:4],
+                           (expected[19:16] & COMMAND_ALTERNATE) != 0 ? $sformatf(" or %03x", alternate) : "",
                            cmd_phase));
-          if ((expected[35:32] & COMMAND_ALTERNATE) != 0 && cmd_element == expected[31:24]) begin
-            if (cmd_phase == expected[23:12])
+          if ((expected[19:16] & COMMAND_ALTERNATE) != 0 && int'(cmd_element) == element) begin
+            if (cmd_phase == expected[15:4])
               old_offsets = old_offsets + 1;
-            else if (cmd_phase == expected[11:0])
+            else if (cmd_phase == alternate)
               new_offsets = new_offsets + 1;
             if (verbose)
               $display("cycle %0d: element %0d took the %s offset", cycle, element,
-                       cmd_phase == expected[23:12] ? "old" : "new");
+                       cmd_phase == expected[15:4] ? "old" : "new");
           end
           if ((pass_flags[pass] & PASS_MEASURE) != 0) begin
             latency = int'(cycle - (pass_boundary[pass] + READ_OFFSET + 8 * (element >> 1)));
@@ -628,7 +621,6 @@ module btk_tb;
           while (reset_state != RESET_IDLE)
             @(negedge clk_trk);
         end
-        OP_NOTE: $display("note %0d at cycle %0d", op[31:0], cycle);
         OP_TEST_MODE: begin
           wait_stream();
           wait_host();

@@ -14,9 +14,6 @@ module btk_tb_host (
   output logic [31:0] cfg_wdata,
   input  logic        cfg_ack,
   input  logic [31:0] cfg_rdata,
-  output int          requests,
-  output int          finished,
-  output logic        idle,
   output int          errors
 );
   timeunit 1ns;
@@ -57,17 +54,16 @@ module btk_tb_host (
   longint       last_rise = -1000;
   logic         pins_seen = 1'b0;
 
+  int           requests = 0;
+  int           finished = 0;
+
   initial begin
-    requests = 0;
-    finished = 0;
     errors = 0;
     cfg_req = 1'b0;
     cfg_write = 1'b0;
     cfg_addr = '0;
     cfg_wdata = '0;
   end
-
-  assign idle = (state == HOST_IDLE) && (head == tail);
 
   function automatic int completed();
     return finished;

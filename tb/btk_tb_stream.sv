@@ -13,7 +13,6 @@ module btk_tb_stream (
   output logic [15:0] smp_ref_q,
   output int          boundaries,
   output longint      boundary_cycle,
-  output logic        idle,
   output int          set_cycles,
   output int          errors
 );
@@ -41,10 +40,12 @@ module btk_tb_stream (
   int                  head = 0;
   int                  tail = 0;
 
+  logic                verbose = 1'b0;
   logic        [31:0]  noise_state = 32'h1;
   logic        [31:0]  gap_state = 32'h2545F491;
 
   task automatic load(input string folder);
+    verbose = $test$plusargs("verbose");
     $readmemh({folder, "elements.hex"}, elements);
     $readmemh("tests/cases/cosine.hex", cosine);
     for (int element = 0; element < 256; element++) begin
@@ -146,8 +147,6 @@ module btk_tb_stream (
     smp_ref_i = '0;
     smp_ref_q = '0;
   end
-
-  assign idle = !active && (head == tail);
 
   // Read directly by the sequencer, which runs in the same time step as the pushes.
   function automatic logic is_idle();
@@ -269,6 +268,9 @@ module btk_tb_stream (
         smp_ref_i <= current[79:64];
         smp_ref_q <= current[63:48];
         if (!first_seen) begin
+          if (verbose)
+            $display("cycle %0d: set %0d offered, %0d beats from group %0d", cycle + 1, set_number, count,
+                     start_group);
           first_seen = 1'b1;
           first_offer = cycle + 1;
           previous_first = cycle + 1;

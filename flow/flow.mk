@@ -1,0 +1,125 @@
+# -----------------------------------------------------------------------------
+# flow.mk: synthesis, floorplan and placement targets
+# -----------------------------------------------------------------------------
+
+FLOW_DIR  := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+BTK_ROOT  := $(abspath $(FLOW_DIR)/..)
+BUILD_DIR ?= $(BTK_ROOT)/build
+STAGE_DIR := $(BUILD_DIR)/btk
+ORFS_DIR  := $(BUILD_DIR)/orfs
+VIEWS_DIR := $(BUILD_DIR)/views
+THREADS   ?= 8
+
+OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
+ORFS     := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+            DESIGN_CONFIG=$(FLOW_DIR)/config.mk WORK_HOME=$(ORFS_DIR) \
+            BUILD_DIR=$(BUILD_DIR) NUM_CORES=$(THREADS)
+STAGE_ENV = BTK_ROOT=$(BTK_ROOT) BUILD_DIR=$(BUILD_DIR) THREADS=$(THREADS)
+
+export BTK_ROOT BUILD_DIR FLOW_DIR STAGE_DIR
+
+# Flow and kit settings, read in the same order as OpenROAD-flow-scripts
+include $(FLOW_DIR)/config.mk
+export PLATFORM_DIR := $(FLOW_HOME)/platforms/$(PLATFORM)
+include $(PLATFORM_DIR)/config.mk
+
+.PHONY: views synth floorplan place flow-checks ci-place floorplan-check floorplan-check-bad early clean-flow
+
+# =============================================================================
+# Views and synthesis
+# =============================================================================
+
+views: $(VIEWS_DIR)/.done
+
+$(VIEWS_DIR)/.done: $(FLOW_DIR)/macro_views.py
+	$(PYTHON) $(FLOW_DIR)/macro_views.py $(VIEWS_DIR)
+	touch $@
+
+synth: $(STAGE_DIR)/1_synth.v
+
+$(STAGE_DIR)/1_synth.v: $(VIEWS_DIR)/.done $(FLOW_DIR)/config.mk $(BTK_ROOT)/design.json \
+                        $(wildcard $(BTK_ROOT)/rtl/*.sv) $(BTK_ROOT)/constraints/btk_func.sdc
+	mkdir -p $(STAGE_DIR)
+	$(ORFS) clean_synth
+	$(ORFS) synth
+	cp $(ORFS_DIR)/results/sky130hd/btk/base/1_2_yosys.v $@
+	cp $(ORFS_DIR)/reports/sky130hd/btk/base/synth_stat.txt $(STAGE_DIR)/1_synth_stat.txt
+
+# =============================================================================
+# Own stages
+# =============================================================================
+
+# $(call stage,OUTPUT,INPUT,SCRIPT): one OpenROAD session writing one database
+define stage
+$(STAGE_DIR)/$(1).odb: $(STAGE_DIR)/$(2) $(FLOW_DIR)/$(3).tcl $(FLOW_DIR)/load.tcl
+	@mkdir -p $(STAGE_DIR)/logs
+	@start=$$$$(date +%s); \
+	set -o pipefail; $(OPENROAD) $(FLOW_DIR)/$(3).tcl 2>&1 | tee $(STAGE_DIR)/logs/$(1).log > /dev/null \
+	  || { tail -20 $(STAGE_DIR)/logs/$(1).log; exit 1; }; \
+	echo "$(1): $$$$(( $$$$(date +%s) - start )) s" | tee -a $(STAGE_DIR)/logs/times.txt
+endef
+
+$(eval $(call stage,2_1_floorplan,1_synth.v,floorplan))
+$(eval $(call stage,2_2_scan,2_1_floorplan.odb,scan_swap))
+$(eval $(call stage,2_3_tap,2_2_scan.odb,tapcell))
+$(eval $(call stage,2_4_pdn,2_3_tap.odb,pdn))
+$(eval $(call stage,3_1_place_gp,2_floorplan.odb,place_global))
+$(eval $(call stage,3_2_scan_stitch,3_1_place_gp.odb,scan_stitch))
+$(eval $(call stage,3_3_place_resize,3_2_scan_stitch.odb,place_resize))
+$(eval $(call stage,3_4_place_dp,3_3_place_resize.odb,place_detail))
+
+floorplan: $(STAGE_DIR)/2_floorplan.odb
+
+$(STAGE_DIR)/2_floorplan.odb: $(STAGE_DIR)/2_4_pdn.odb
+	cp $< $@
+
+place: $(STAGE_DIR)/3_place.odb
+
+$(STAGE_DIR)/3_place.odb: $(STAGE_DIR)/3_4_place_dp.odb
+	cp $< $@
+
+# =============================================================================
+# Checks
+# =============================================================================
+
+CHECK_DB ?= $(STAGE_DIR)/3_place.odb
+
+# Macros, taps and the grid on the floorplan; constraints in both modes and
+# supply pins on the stitched global placement
+flow-checks: $(STAGE_DIR)/2_floorplan.odb $(STAGE_DIR)/3_2_scan_stitch.odb
+	set -o pipefail; $(OPENROAD) $(FLOW_DIR)/check_grid.tcl 2>&1 | tee $(STAGE_DIR)/logs/check_grid.log | grep -E "^(Check|Error)"
+	set -o pipefail; SIGNOFF_MODE=func $(OPENROAD) $(FLOW_DIR)/check_constraints.tcl 2>&1 \
+	  | tee $(STAGE_DIR)/logs/check_func.log | grep -E "^(Check|Error)"
+	set -o pipefail; SIGNOFF_MODE=shift $(OPENROAD) $(FLOW_DIR)/check_constraints.tcl 2>&1 \
+	  | tee $(STAGE_DIR)/logs/check_shift.log | grep -E "^(Check|Error)"
+
+floorplan-check: $(CHECK_DB)
+	openroad -python -no_init -no_splash -exit $(BTK_ROOT)/scripts/check_floorplan.py $(CHECK_DB)
+
+# The check must fail on a database broken by tests/cases/floorplan_bad.tcl,
+# at exactly the faults put in: a mirrored macro, a pin on the wrong edge and
+# a cut chain, which also leaves flops off every chain.
+floorplan-check-bad: $(CHECK_DB)
+	GOOD_DB=$(CHECK_DB) BAD_DB=$(STAGE_DIR)/bad_floorplan.odb \
+	  $(OPENROAD) $(BTK_ROOT)/tests/cases/floorplan_bad.tcl > $(STAGE_DIR)/logs/floorplan_bad.log 2>&1
+	! openroad -python -no_init -no_splash -exit $(BTK_ROOT)/scripts/check_floorplan.py \
+	  $(STAGE_DIR)/bad_floorplan.odb > $(STAGE_DIR)/logs/check_floorplan_bad.log 2>&1
+	grep "^FAIL" $(STAGE_DIR)/logs/check_floorplan_bad.log
+	test "$$(grep -c '^FAIL' $(STAGE_DIR)/logs/check_floorplan_bad.log)" -eq 4
+	grep -q "^FAIL  calibration table in south row middle" $(STAGE_DIR)/logs/check_floorplan_bad.log
+	grep -q "^FAIL  pin edges: cmd_valid on north" $(STAGE_DIR)/logs/check_floorplan_bad.log
+	grep -q "^FAIL  chain 0 on clk_trk" $(STAGE_DIR)/logs/check_floorplan_bad.log
+	grep -q "^FAIL  every scan flop on a chain" $(STAGE_DIR)/logs/check_floorplan_bad.log
+
+# CI: the flow through global placement and scan stitching, then every check
+ci-place:
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory synth flow-checks && \
+	$(MAKE) --no-print-directory floorplan-check CHECK_DB=$(STAGE_DIR)/3_2_scan_stitch.odb && \
+	echo "ci-place: $$(( $$(date +%s) - start )) s"
+
+early: $(STAGE_DIR)/3_place.odb
+	signoff run signoff/btk.toml --early $(STAGE_DIR)/3_place.odb
+
+clean-flow:
+	rm -rf $(STAGE_DIR) $(ORFS_DIR) $(VIEWS_DIR)

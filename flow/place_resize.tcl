@@ -1,0 +1,35 @@
+# -----------------------------------------------------------------------------
+# place_resize.tcl: port buffers and electrical repair after placement
+# -----------------------------------------------------------------------------
+
+source $::env(FLOW_DIR)/load.tcl
+read_db $::env(STAGE_DIR)/3_2_scan_stitch.odb
+read_sdc $::env(BTK_ROOT)/constraints/btk_func.sdc
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use $::env(DONT_USE_CELLS)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+estimate_parasitics -placement
+
+# Port buffers
+buffer_ports -inputs -outputs -buffer_cell sky130_fd_sc_hd__buf_4
+
+# buffer_ports passes over inputs under case analysis, so the test pins get
+# their buffers by hand.
+foreach name {scan_en test_mode} {
+  insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -net $name \
+    -buffer_name "input_$name" -net_name "${name}_buffered"
+}
+
+repair_design
+estimate_parasitics -placement
+
+# Supplies of the new buffers
+global_connect
+
+report_design_area
+report_worst_slack -max
+report_tns -max
+report_worst_slack -min
+
+write_db $::env(STAGE_DIR)/3_3_place_resize.odb

@@ -1,0 +1,16 @@
+<!-- ----------------------------------------------------------------------- -->
+<!-- README.md: table of flow runs                                           -->
+<!-- ----------------------------------------------------------------------- -->
+
+# Runs
+
+Each row is one run of the flow that decided something. Slack is at
+ss_100C_1v60 with 5% OCV, 0.36 ns setup and 0.05 ns hold uncertainty and scan
+flops in; before the clock tree the clocks are ideal. Area is the standard-cell
+area from the last stage reached. Overflow and DRC count are blank where the
+stage does not give them.
+
+| Run | Commit | Stage reached | WNS (ns) | TNS (ns) | Hold WNS (ns) | Overflow | DRC | Cell area (um2) | Record |
+|---|---|---|---|---|---|---|---|---|---|
+| S1 | e4c3420 | synthesis | | | | | | 417,124 | `trial_synthesis.rst` |
+| P1 | RTL of e4c3420 with uncommitted edits, before the cfg_rdata fix of 67c6e6d; flow as committed in 085ba23 | detailed placement | +1.06 | 0.00 | +0.06 (ideal clocks) | | | 0.495 mm2 after repair | `p1_first_placement.rst` |

@@ -6,7 +6,7 @@ SHELL  := /bin/bash
 PYTHON ?= python3
 CONFIG := signoff/btk.toml
 
-.PHONY: all test model-test cases function early-check signoff
+.PHONY: all test model-test cases function early-check signoff picture
 
 all: test
 
@@ -41,3 +41,12 @@ test: model-test function ci-place early-check
 
 signoff:
 	signoff run $(CONFIG)
+
+# =============================================================================
+# Pictures
+# =============================================================================
+
+# runs/placed.png, from the detailed placement
+picture: $(STAGE_DIR)/3_place.odb
+	DB=$< OUT=$(STAGE_DIR)/placement.txt openroad -no_init -no_splash -exit scripts/placement_picture.tcl
+	$(PYTHON) scripts/placement_picture.py $(STAGE_DIR)/placement.txt runs/placed.png 1200

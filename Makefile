@@ -30,8 +30,8 @@ function:
 # =============================================================================
 
 # The placed and stitched database of ci-place, held to the constraints and taps
-early-check: $(STAGE_DIR)/3_2_scan_stitch.odb
-	signoff run $(CONFIG) --early $(STAGE_DIR)/3_2_scan_stitch.odb --out build/signoff/early
+early-check: $(STAGE_DIR)/3_place.odb
+	signoff run $(CONFIG) --early $(STAGE_DIR)/3_place.odb --out build/signoff/early
 
 test: model-test function ci-place early-check
 

@@ -111,11 +111,13 @@ floorplan-check-bad: $(CHECK_DB)
 	grep -q "^FAIL  chain 0 on clk_trk" $(STAGE_DIR)/logs/check_floorplan_bad.log
 	grep -q "^FAIL  every scan flop on a chain" $(STAGE_DIR)/logs/check_floorplan_bad.log
 
-# CI: the flow through global placement and scan stitching, then every check
+# CI: the flow through placement and scan stitching, then every check. The
+# floorplan check reads the legalized database, since global placement still
+# overlaps the macro halos that legalization clears.
 ci-place:
 	@start=$$(date +%s); \
-	$(MAKE) --no-print-directory synth flow-checks && \
-	$(MAKE) --no-print-directory floorplan-check CHECK_DB=$(STAGE_DIR)/3_2_scan_stitch.odb && \
+	$(MAKE) --no-print-directory synth flow-checks place && \
+	$(MAKE) --no-print-directory floorplan-check CHECK_DB=$(STAGE_DIR)/3_place.odb && \
 	echo "ci-place: $$(( $$(date +%s) - start )) s"
 
 early: $(STAGE_DIR)/3_place.odb

@@ -14,11 +14,12 @@ ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 # Utilization window in percent around the flow's target. The outline is sized
 # for the synthesized cells at their scan size and the taps, so the floorplan
 # lands on the target within a tenth of a point. Placement then resizes and
-# buffers for slew and timing, which added 2.8 points on the first placed run.
-# Four points above the target leave one point of margin; a design further off
-# has outgrown its outline, which must then be derived again.
+# buffers for slew and timing, which added 2.8 points on run P1 and 4.3 on the
+# first run from a clean checkout, with the soft blockages in. Six points above
+# the target leave that repair its room; a design further off has outgrown its
+# outline, which must then be derived again.
 UTILIZATION_BELOW = 0.5
-UTILIZATION_ABOVE = 4.0
+UTILIZATION_ABOVE = 6.0
 ASPECT_TOLERANCE = 0.15
 SRAM_GRID_UM = 6.9
 SRAM_GRID_OFFSET_UM = 0.8

@@ -15,9 +15,10 @@ not signed off: the design has been placed, not yet routed.
 
 ![Placed design](runs/placed.png)
 
-The picture shows the placed database of run P1 (`runs/README.md`): four lane
-banks in the north row, the engine state banks and the calibration table in
-the south row, and the logic in the strips between them.
+The picture shows the placed database of run C1 (`runs/README.md`), the flow
+of this commit from a clean checkout: four lane banks in the north row, the
+engine state banks and the calibration table in the south row, and the logic
+in the strips between them. `make picture` draws it.
 
 ## Targets and results
 
@@ -27,14 +28,14 @@ uncertainty and scan flops in, at ss_100C_1v60.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| clk_trk period | 12.0 ns | placed WNS +1.01 ns, TNS 0 | run P1, commit in `runs/README.md` |
-| First placed run, worst setup slack | -0.6 ns or better | +1.01 ns | run P1 |
+| clk_trk period | 12.0 ns | placed WNS -0.12 ns, TNS -0.13 ns | run C1 |
+| First placed run, worst setup slack | -0.6 ns or better | -0.12 ns (C1), +1.06 ns (P1, earlier floorplan) | runs C1 and P1 |
 | update_cycles | at most 1,264 | 1,050 | bench workload run, `make function` |
 | set_cycles | at most 80 | 73 | bench workload run |
 | latency_cycles | at most 32 | 26 | bench workload run |
 | RTL line and branch coverage | 90% | 98.6% lines, 97.0% branches | `make function` |
-| Utilization | 46% | 44.2% at the floorplan, 49% after placement repair | run P1 |
-| Outline | about 3:1 | core 3,624.8 x 1,210.4 um, die 3,645.0 x 1,232.2 um | run P1 |
+| Utilization | 46% | 44.2% at the floorplan, 50.3% after placement repair | run C1 |
+| Outline | about 3:1 | core 3,624.8 x 1,210.4 um, die 3,645.0 x 1,232.2 um | run C1 |
 | Hold, IR drop, DRC, LVS, routing | | not run yet | |
 
 ## Status
@@ -44,8 +45,10 @@ testbench (eleven runs, all passing), coverage, mutants, both modes'
 constraints (the early sign-off run passes on the placed database), and
 the flow through detailed placement on the designed floorplan.
 
-Open: clock tree, routing, GDS, a whole sign-off run, the static IR-drop
-analysis and RTL freeze. The engine count is kept at two (see
+Open: setup at placement (C1 misses by 0.12 ns inside engine 1's multiplier),
+clock tree, routing, GDS, a whole sign-off run, the static IR-drop analysis
+and RTL freeze. Global placement takes 35 minutes, so CI takes about 50
+minutes against an aim of 20. The engine count is kept at two (see
 `runs/trial_synthesis.rst`). Open items stand in `signoff/pending`.
 
 ## Build and test
@@ -56,9 +59,9 @@ The test command, which CI runs, is:
 
 It runs the model's unit tests, `signoff run signoff/btk.toml --only
 lock,design,bench,coverage,mutants`, synthesis and the flow through global
-placement and scan stitching with its checks (`make ci-place`), and
-`signoff run --early` on the stitched database. `make place` continues to
-detailed placement. Each stage writes its database under `build/btk/`.
+placement, scan stitching and detailed placement with the constraint, grid
+and floorplan checks (`make ci-place`), and `signoff run --early` on the
+placed database. Each stage writes its database under `build/btk/`.
 
 ## Tools
 

@@ -28,7 +28,7 @@ uncertainty and scan flops in, at ss_100C_1v60.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| clk_trk period | 12.0 ns | placed WNS -0.12 ns, TNS -0.13 ns | run C1 |
+| clk_trk period | 12.0 ns | placed WNS -0.12 ns, TNS -0.13 ns | run C1, commit 568e81e |
 | First placed run, worst setup slack | -0.6 ns or better | -0.12 ns (C1), +1.06 ns (P1, earlier floorplan) | runs C1 and P1 |
 | update_cycles | at most 1,264 | 1,050 | bench workload run, `make function` |
 | set_cycles | at most 80 | 73 | bench workload run |

@@ -14,4 +14,4 @@ stage does not give them.
 |---|---|---|---|---|---|---|---|---|---|
 | S1 | e4c3420 | synthesis | | | | | | 417,124 | `trial_synthesis.rst` |
 | P1 | RTL of e4c3420 with uncommitted edits, before the cfg_rdata fix of 67c6e6d; flow as committed in 085ba23 | detailed placement | +1.06 | 0.00 | +0.06 (ideal clocks) | | | 0.495 mm2 after repair | `p1_first_placement.rst` |
-| C1 | this row's commit (flow of 085ba23 with the CI target and check changes) | detailed placement, from a clean checkout | -0.12 | -0.13 | +0.06 (ideal clocks) | | | 0.684 mm2 cells and taps after repair | `c1_clean_checkout.rst` |
+| C1 | 568e81e | detailed placement, from a clean checkout | -0.12 | -0.13 | +0.06 (ideal clocks) | | | 0.684 mm2 cells and taps after repair | `c1_clean_checkout.rst` |

@@ -1,3 +1,7 @@
+.. ---------------------------------------------------------------------------
+.. design_review.rst: design review findings and their coverage
+.. ---------------------------------------------------------------------------
+
 =========================
 Fagaras-BTK Design Review
 =========================

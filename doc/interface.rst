@@ -1,3 +1,7 @@
+.. ---------------------------------------------------------------------------
+.. interface.rst: ports, registers and protocols of the beam tracker
+.. ---------------------------------------------------------------------------
+
 ===================================
 Fagaras-BTK Interface Specification
 ===================================

@@ -1,3 +1,7 @@
+.. ---------------------------------------------------------------------------
+.. spec.rst: specification of the beam tracker
+.. ---------------------------------------------------------------------------
+
 ======================================
 Fagaras-BTK Beam Tracker Specification
 ======================================

@@ -29,9 +29,9 @@ function:
 # Continuous integration
 # =============================================================================
 
-# The placed and stitched database of ci-place, held to the constraints and taps
-early-check: $(STAGE_DIR)/3_place.odb
-	signoff run $(CONFIG) --early $(STAGE_DIR)/3_place.odb --out build/signoff/early
+# The legalized and stitched database of ci-place, held to the constraints and taps
+early-check: $(STAGE_DIR)/3_2_check.odb
+	signoff run $(CONFIG) --early $(STAGE_DIR)/3_2_check.odb --out build/signoff/early
 
 test: model-test function ci-place early-check
 

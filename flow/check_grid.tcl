@@ -29,6 +29,18 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Supply pins of macros and taps on their nets, and every net's shapes joined
+set open_supplies {}
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      lappend open_supplies "[$inst getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+}
+if {[llength $open_supplies] > 0} {
+  fail "supply pins not connected: [lrange $open_supplies 0 9]"
+}
 foreach net {VDD VSS} {
   if {[catch {check_power_grid -net $net} message]} {
     fail "check_power_grid $net: $message"

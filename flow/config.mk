@@ -63,10 +63,15 @@ export TAP_DISTANCE     = 14
 # Placement
 # =============================================================================
 
-export PLACE_DENSITY = 0.55
+# The cells fill a fifth of the free rows, so a low target density spreads
+# them enough to route globally without overflow and without routability mode.
+export PLACE_DENSITY = 0.40
+
+# Timing weights are a knob, off by default (place_global.tcl)
+export GPL_TIMING_DRIVEN ?= 0
 
 # Signals stay on met1 to met4, with the clock on met3 and met4
 export MIN_ROUTING_LAYER     = met1
 export MAX_ROUTING_LAYER     = met4
 export MIN_CLK_ROUTING_LAYER = met3
-export NUM_CORES    ?= 8
+export NUM_CORES ?= 8

@@ -245,8 +245,8 @@ place_row $names east $central_middle
 set names [concat {clk_cfg rst_cfg_n cfg_req cfg_write cfg_ack} [bus cfg_addr 11 0] [bus cfg_wdata 31 0] [bus cfg_rdata 31 0]]
 place_row $names west $central_middle
 
-# Test pins in the south edge's west and east thirds; the middle third stays
-# free for the commands of the next revision
+# Test pins in the south edge's west and east thirds, which leaves the middle
+# third free for the commands of the next revision
 set names [concat {scan_en test_mode} [bus scan_in 0 7]]
 place_row $names south [expr {$core_left + $core_width / 6}]
 place_row [bus scan_out 0 7] south [expr {$core_left + 5 * $core_width / 6}]

@@ -14,7 +14,6 @@ OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
 ORFS     := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
             DESIGN_CONFIG=$(FLOW_DIR)/config.mk WORK_HOME=$(ORFS_DIR) \
             BUILD_DIR=$(BUILD_DIR) NUM_CORES=$(THREADS)
-STAGE_ENV = BTK_ROOT=$(BTK_ROOT) BUILD_DIR=$(BUILD_DIR) THREADS=$(THREADS)
 
 export BTK_ROOT BUILD_DIR FLOW_DIR STAGE_DIR
 
@@ -23,7 +22,7 @@ include $(FLOW_DIR)/config.mk
 export PLATFORM_DIR := $(FLOW_HOME)/platforms/$(PLATFORM)
 include $(PLATFORM_DIR)/config.mk
 
-.PHONY: views synth floorplan place flow-checks ci-place floorplan-check floorplan-check-bad early clean-flow
+.PHONY: views synth floorplan place flow-checks ci-place floorplan-check floorplan-check-bad clean-flow
 
 # =============================================================================
 # Views and synthesis
@@ -51,7 +50,8 @@ $(STAGE_DIR)/1_synth.v: $(VIEWS_DIR)/.done $(FLOW_DIR)/config.mk $(BTK_ROOT)/des
 
 # $(call stage,OUTPUT,INPUT,SCRIPT): one OpenROAD session writing one database
 define stage
-$(STAGE_DIR)/$(1).odb: $(STAGE_DIR)/$(2) $(FLOW_DIR)/$(3).tcl $(FLOW_DIR)/load.tcl
+$(STAGE_DIR)/$(1).odb: $(STAGE_DIR)/$(2) $(FLOW_DIR)/$(3).tcl $(FLOW_DIR)/load.tcl $(FLOW_DIR)/config.mk \
+                       $(BTK_ROOT)/constraints/btk_func.sdc
 	@mkdir -p $(STAGE_DIR)/logs
 	@start=$$$$(date +%s); \
 	set -o pipefail; $(OPENROAD) $(FLOW_DIR)/$(3).tcl 2>&1 | tee $(STAGE_DIR)/logs/$(1).log > /dev/null \
@@ -67,6 +67,7 @@ $(eval $(call stage,3_1_place_gp,2_floorplan.odb,place_global))
 $(eval $(call stage,3_2_scan_stitch,3_1_place_gp.odb,scan_stitch))
 $(eval $(call stage,3_3_place_resize,3_2_scan_stitch.odb,place_resize))
 $(eval $(call stage,3_4_place_dp,3_3_place_resize.odb,place_detail))
+$(eval $(call stage,3_2_check,3_2_scan_stitch.odb,check_legal))
 
 floorplan: $(STAGE_DIR)/2_floorplan.odb
 
@@ -111,17 +112,14 @@ floorplan-check-bad: $(CHECK_DB)
 	grep -q "^FAIL  chain 0 on clk_trk" $(STAGE_DIR)/logs/check_floorplan_bad.log
 	grep -q "^FAIL  every scan flop on a chain" $(STAGE_DIR)/logs/check_floorplan_bad.log
 
-# CI: the flow through placement and scan stitching, then every check. The
-# floorplan check reads the legalized database, since global placement still
-# overlaps the macro halos that legalization clears.
+# CI: the flow through global placement and scan stitching, then every check.
+# The floorplan check reads a legalized copy of the stitched placement, since
+# global placement still overlaps the macro halos that legalization clears.
 ci-place:
 	@start=$$(date +%s); \
-	$(MAKE) --no-print-directory synth flow-checks place && \
-	$(MAKE) --no-print-directory floorplan-check CHECK_DB=$(STAGE_DIR)/3_place.odb && \
+	$(MAKE) --no-print-directory synth flow-checks $(STAGE_DIR)/3_2_check.odb && \
+	$(MAKE) --no-print-directory floorplan-check floorplan-check-bad CHECK_DB=$(STAGE_DIR)/3_2_check.odb && \
 	echo "ci-place: $$(( $$(date +%s) - start )) s"
-
-early: $(STAGE_DIR)/3_place.odb
-	signoff run signoff/btk.toml --early $(STAGE_DIR)/3_place.odb
 
 clean-flow:
 	rm -rf $(STAGE_DIR) $(ORFS_DIR) $(VIEWS_DIR)

@@ -2,13 +2,7 @@
 # -----------------------------------------------------------------------------
 # macro_views.py: run-time SRAM views for the flow
 # -----------------------------------------------------------------------------
-"""Write flow copies of the kit's SRAM LEF and Liberty into a build folder.
-
-The LEF copy gives every input pin an antenna gate area, so that the router
-protects the nets that end on the macro. The Liberty copy drops the 0.04 ns
-pin slew limit, which no cell meets at the slow corner. The SDC sets the
-transition limit of these pins instead.
-"""
+"""Flow copies of the kit's SRAM LEF and Liberty."""
 
 import argparse
 import os
@@ -22,6 +16,9 @@ MACROS = [
 GATE_AREA_UM2 = 0.06
 
 
+# The kit's LEF gives no antenna values, so nets into the macro could break the
+# antenna rule in the GDS while the router's check passes. Every input gets a
+# gate area, which makes the router protect those nets.
 def antenna_lef(text):
     # ANTENNAGATEAREA needs LEF 5.5 or later
     text = re.sub(r"^VERSION\s+5\.4\s*;", "VERSION 5.7 ;", text, count=1, flags=re.M)
@@ -36,6 +33,8 @@ def antenna_lef(text):
     return text, pins
 
 
+# The kit's view limits address and mask slew to 0.04 ns, which no cell meets
+# at the slow corner. The SDC sets the limit of these pins instead.
 def relaxed_liberty(text):
     text, removed = re.subn(r"^\s*max_transition\s*:\s*0\.04\s*;\n", "", text, flags=re.M)
     return text, removed

@@ -1,5 +1,5 @@
 # -----------------------------------------------------------------------------
-# place_global.tcl: timing and routability driven global placement
+# place_global.tcl: global placement of cells among the macro bands
 # -----------------------------------------------------------------------------
 
 source $::env(FLOW_DIR)/load.tcl
@@ -12,9 +12,15 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 source $::env(FASTROUTE_TCL)
 
-global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY)
+# Timing weights cost half an hour of repair inside the placer on this block,
+# so by default they stay off and place_resize repairs the placed netlist.
+set options {}
+if {$::env(GPL_TIMING_DRIVEN)} {
+  lappend options -timing_driven
+}
+global_placement {*}$options -density $::env(PLACE_DENSITY)
 
-# Supplies of the new buffers
+# Supplies of any cell the placer added
 global_connect
 
 write_db $::env(STAGE_DIR)/3_1_place_gp.odb

@@ -7,6 +7,12 @@ read_db $::env(STAGE_DIR)/3_2_scan_stitch.odb
 read_sdc $::env(BTK_ROOT)/constraints/btk_func.sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
+
+# Case analysis holds the test pins constant in both modes, and repair passes
+# over constant nets. They are freed here so that the scan enable, which
+# reaches every flop, gets its buffer tree.
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports test_mode]
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 estimate_parasitics -placement

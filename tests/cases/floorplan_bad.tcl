@@ -6,7 +6,12 @@ read_db $::env(GOOD_DB)
 set block [ord::get_db_block]
 
 # Calibration table mirrored
-[$block findInst u_cal/u_sram] setOrient MX
+set table [$block findInst u_cal/u_sram]
+lassign [$table getLocation] x y
+$table setPlacementStatus PLACED
+$table setOrient MX
+$table setLocation $x $y
+$table setPlacementStatus FIRM
 
 # A command pin moved to the north edge
 set die [$block getDieArea]

@@ -6,11 +6,13 @@ SHELL  := /bin/bash
 PYTHON ?= python3
 CONFIG := signoff/btk.toml
 
-.PHONY: all test model-test cases function early-check signoff picture
+.PHONY: all test model-test cases function early-check ci-gate signoff picture
 
 all: test
 
 include flow/flow.mk
+include tests/gate/gate.mk
+include scripts/measure.mk
 
 # =============================================================================
 # Function
@@ -33,7 +35,12 @@ function:
 early-check: $(STAGE_DIR)/3_2_check.odb
 	signoff run $(CONFIG) --early $(STAGE_DIR)/3_2_check.odb --out build/signoff/early
 
-test: model-test function ci-place early-check
+# Scan shift and reset runs, each with its failing case, on the stitched
+# placement's netlist
+ci-gate: $(STAGE_DIR)/3_2_scan_stitch.netlist.v
+	$(MAKE) --no-print-directory scan-shift scan-shift-bad reset-sim reset-sim-bad NETLIST=$<
+
+test: model-test function ci-place early-check ci-gate
 
 # =============================================================================
 # Sign-off

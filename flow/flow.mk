@@ -21,8 +21,24 @@ export BTK_ROOT BUILD_DIR FLOW_DIR STAGE_DIR
 include $(FLOW_DIR)/config.mk
 export PLATFORM_DIR := $(FLOW_HOME)/platforms/$(PLATFORM)
 include $(PLATFORM_DIR)/config.mk
+include $(FLOW_DIR)/back_end.mk
 
 .PHONY: views synth floorplan place flow-checks ci-place floorplan-check floorplan-check-bad clean-flow
+
+# =============================================================================
+# Content signatures
+# =============================================================================
+
+# A stage is redone when the content of a source changes, not its date: each
+# source has a signature file that is rewritten only when its hash changes.
+SIG_DIR := $(BUILD_DIR)/sig
+sig = $(patsubst $(BTK_ROOT)/%,$(SIG_DIR)/%.sha,$(1))
+
+.PHONY: force
+$(SIG_DIR)/%.sha: $(BTK_ROOT)/% force
+	@mkdir -p $(dir $@)
+	@sha256sum $< | cut -d' ' -f1 > $@.new; \
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # =============================================================================
 # Views and synthesis
@@ -30,14 +46,14 @@ include $(PLATFORM_DIR)/config.mk
 
 views: $(VIEWS_DIR)/.done
 
-$(VIEWS_DIR)/.done: $(FLOW_DIR)/macro_views.py
+$(VIEWS_DIR)/.done: $(call sig,$(FLOW_DIR)/macro_views.py)
 	$(PYTHON) $(FLOW_DIR)/macro_views.py $(VIEWS_DIR)
 	touch $@
 
 synth: $(STAGE_DIR)/1_synth.v
 
-$(STAGE_DIR)/1_synth.v: $(VIEWS_DIR)/.done $(FLOW_DIR)/config.mk $(BTK_ROOT)/design.json \
-                        $(wildcard $(BTK_ROOT)/rtl/*.sv) $(BTK_ROOT)/constraints/btk_func.sdc
+$(STAGE_DIR)/1_synth.v: $(VIEWS_DIR)/.done $(call sig,$(FLOW_DIR)/config.mk $(BTK_ROOT)/design.json \
+                        $(wildcard $(BTK_ROOT)/rtl/*.sv) $(BTK_ROOT)/constraints/btk_func.sdc)
 	mkdir -p $(STAGE_DIR)
 	$(ORFS) clean_synth
 	$(ORFS) synth
@@ -50,9 +66,9 @@ $(STAGE_DIR)/1_synth.v: $(VIEWS_DIR)/.done $(FLOW_DIR)/config.mk $(BTK_ROOT)/des
 
 # $(call stage,OUTPUT,INPUT,SCRIPT): one OpenROAD session writing one database
 define stage
-$(STAGE_DIR)/$(1).odb: $(STAGE_DIR)/$(2) $(FLOW_DIR)/$(3).tcl $(FLOW_DIR)/load.tcl $(FLOW_DIR)/config.mk \
-                       $(BTK_ROOT)/constraints/btk_func.sdc
-	@mkdir -p $(STAGE_DIR)/logs
+$(STAGE_DIR)/$(1).odb: $(STAGE_DIR)/$(2) $(call sig,$(FLOW_DIR)/$(3).tcl $(FLOW_DIR)/load.tcl $(FLOW_DIR)/config.mk \
+                       $(BTK_ROOT)/constraints/btk_func.sdc)
+	@mkdir -p $(STAGE_DIR)/logs $(STAGE_DIR)/reports
 	@start=$$$$(date +%s); \
 	set -o pipefail; $(OPENROAD) $(FLOW_DIR)/$(3).tcl 2>&1 | tee $(STAGE_DIR)/logs/$(1).log > /dev/null \
 	  || { tail -20 $(STAGE_DIR)/logs/$(1).log; exit 1; }; \
@@ -78,6 +94,68 @@ place: $(STAGE_DIR)/3_place.odb
 
 $(STAGE_DIR)/3_place.odb: $(STAGE_DIR)/3_4_place_dp.odb
 	cp $< $@
+
+# =============================================================================
+# Clock tree to GDS
+# =============================================================================
+
+BACK_END := $(FLOW_DIR)/constraints.tcl $(FLOW_DIR)/back_end.mk
+
+$(eval $(call stage,4_cts,3_place.odb,cts))
+$(eval $(call stage,5_1_grt,4_cts.odb,global_route))
+$(eval $(call stage,5_2_route,5_1_grt.odb,detail_route))
+$(eval $(call stage,6_final,5_2_route.odb,finish))
+
+$(STAGE_DIR)/4_cts.odb $(STAGE_DIR)/5_1_grt.odb $(STAGE_DIR)/5_2_route.odb $(STAGE_DIR)/6_final.odb: $(call sig,$(BACK_END))
+
+.PHONY: cts grt route final gds
+cts: $(STAGE_DIR)/4_cts.odb
+grt: $(STAGE_DIR)/5_1_grt.odb
+route: $(STAGE_DIR)/5_2_route.odb
+final: $(STAGE_DIR)/6_final.odb
+gds: $(STAGE_DIR)/6_final.gds
+
+$(STAGE_DIR)/6_final.v $(STAGE_DIR)/6_final.def $(STAGE_DIR)/6_final.spef: $(STAGE_DIR)/6_final.odb
+
+# KLayout's DEF reader names fill shapes LAYER.FILL, which the platform's map
+# leaves out, so the kit's metal fill layers (datatype 28) are added to it.
+FILL_LAYERS := 'met1.FILL : 36/28';'met2.FILL : 41/28';'met3.FILL : 34/28';'met4.FILL : 51/28';'met5.FILL : 59/28';
+
+$(STAGE_DIR)/klayout.lyt: $(VIEWS_DIR)/.done
+	cp $(TECH_LEF) $(STAGE_DIR)/klayout_tech.lef
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KLAYOUT_TECH_FILE) \
+	  --output $@ --lef-files $(STAGE_DIR)/klayout_tech.lef $(SC_LEF) $(ADDITIONAL_LEFS) \
+	  --reference-dir $(STAGE_DIR)
+	sed -i "s|layer_map('areaid.analog|layer_map($(FILL_LAYERS)'areaid.analog|" $@
+	grep -q "met1.FILL : 36/28" $@
+
+$(STAGE_DIR)/6_final.gds: $(STAGE_DIR)/6_final.odb $(STAGE_DIR)/klayout.lyt
+	set -o pipefail; klayout -zz -rd design_name=$(DESIGN_NAME) -rd in_def=$(STAGE_DIR)/6_final.def \
+	  -rd in_files="$(GDS_FILES)" -rd seal_file="" -rd out_file=$@ \
+	  -rd tech_file=$(STAGE_DIR)/klayout.lyt -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(STAGE_DIR)/logs/6_gds.log | tail -5
+	! grep -i "error\|warn" $(STAGE_DIR)/logs/6_gds.log
+
+# Hand-off views: GDS, netlist, parasitics, constraints, abstract and timing
+# views at both corners, each corner in a session of its own
+HANDOFF_DIR := $(BUILD_DIR)/handoff
+
+.PHONY: handoff
+handoff: $(STAGE_DIR)/6_final.gds
+	mkdir -p $(HANDOFF_DIR)
+	for corner in slow fast; do \
+	  VIEW_CORNER=$$corner HANDOFF_DIR=$(HANDOFF_DIR) $(OPENROAD) $(FLOW_DIR)/abstract.tcl \
+	    > $(STAGE_DIR)/logs/abstract_$$corner.log 2>&1 || { tail -20 $(STAGE_DIR)/logs/abstract_$$corner.log; exit 1; }; \
+	done
+	cp $(STAGE_DIR)/6_final.gds $(HANDOFF_DIR)/btk.gds
+	cp $(STAGE_DIR)/6_final.v $(HANDOFF_DIR)/btk.v
+	cp $(STAGE_DIR)/6_final.spef $(HANDOFF_DIR)/btk.spef
+	cp $(BTK_ROOT)/constraints/btk_func.sdc $(BTK_ROOT)/constraints/btk_shift.sdc $(HANDOFF_DIR)/
+	ls -l $(HANDOFF_DIR)
+
+# Gate netlist of any stage database, for the own simulations
+$(STAGE_DIR)/%.netlist.v: $(STAGE_DIR)/%.odb $(FLOW_DIR)/write_netlist.tcl
+	NETLIST_DB=$< NETLIST_OUT=$@ $(OPENROAD) $(FLOW_DIR)/write_netlist.tcl > $(STAGE_DIR)/logs/$*.netlist.log 2>&1
 
 # =============================================================================
 # Checks

@@ -2,7 +2,7 @@
 # btk.toml: sign-off configuration of the base revision
 # -----------------------------------------------------------------------------
 
-include = "signoff/btk.limits.toml"
+include = ["signoff/btk.limits.toml", "signoff/btk.power.toml"]
 design = "design.json"
 patience = 4
 
@@ -20,12 +20,26 @@ sdc  = ["constraints/btk_func.sdc"]
 name = "shift"
 sdc  = ["constraints/btk_shift.sdc"]
 
-# Memories
+# Memories, with the flow's LEF copies, whose inputs carry an antenna gate area
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+lef  = "build/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef  = "build/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+
+# The kit's views limit address and mask slew to 0.04 ns, which no cell meets
+# at the slow corner. These pins are held to the SDC's 0.5 ns.
+[[timing.macro_pin]]
+name = ["u_lane0/u_bank/u_sram/addr0", "u_lane0/u_bank/u_sram/addr1", "u_lane0/u_bank/u_sram/wmask0",
+        "u_lane1/u_bank/u_sram/addr0", "u_lane1/u_bank/u_sram/addr1", "u_lane1/u_bank/u_sram/wmask0",
+        "u_lane2/u_bank/u_sram/addr0", "u_lane2/u_bank/u_sram/addr1", "u_lane2/u_bank/u_sram/wmask0",
+        "u_lane3/u_bank/u_sram/addr0", "u_lane3/u_bank/u_sram/addr1", "u_lane3/u_bank/u_sram/wmask0",
+        "u_engine0/u_bank/u_sram/addr0", "u_engine0/u_bank/u_sram/addr1", "u_engine0/u_bank/u_sram/wmask0",
+        "u_engine1/u_bank/u_sram/addr0", "u_engine1/u_bank/u_sram/addr1", "u_engine1/u_bank/u_sram/wmask0",
+        "u_cal/u_sram/addr0", "u_cal/u_sram/addr1", "u_cal/u_sram/wmask0"]
+reason = "kit view's 0.04 ns slew limit on address and mask, which no sky130_fd_sc_hd cell meets at ss_100C_1v60"
 
 # Scan
 [[inserted]]

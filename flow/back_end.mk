@@ -1,0 +1,30 @@
+# -----------------------------------------------------------------------------
+# back_end.mk: clock tree, routing and finishing settings
+# -----------------------------------------------------------------------------
+
+# =============================================================================
+# Clock tree
+# =============================================================================
+
+export CTS_BUF_LIST       = sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
+export SETUP_SLACK_MARGIN = 0.05
+export HOLD_SLACK_MARGIN  = 0.10
+
+# =============================================================================
+# Routing
+# =============================================================================
+
+# Capacity reductions on met1 to met4 for global routing
+export GRT_ADJUST ?= 0.45 0.35 0.10 0.10
+
+# =============================================================================
+# Finishing
+# =============================================================================
+
+# Decap first, then plain fill, in every free site
+export FILL_CELLS = sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6 \
+                    sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3 \
+                    sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1
+
+# SRAM layouts for the GDS
+export ADDITIONAL_GDS = $(foreach name,$(SRAM_NAMES),$(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(name).gds)

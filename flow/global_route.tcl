@@ -1,0 +1,54 @@
+# -----------------------------------------------------------------------------
+# global_route.tcl: global routes, repair on their parasitics, antennas
+# -----------------------------------------------------------------------------
+
+source $::env(FLOW_DIR)/load.tcl
+read_db $::env(STAGE_DIR)/4_cts.odb
+source $::env(FLOW_DIR)/constraints.tcl
+
+# met1 loses most capacity to pin access and rails, met4 to the straps
+foreach layer {met1 met2 met3 met4} adjustment $::env(GRT_ADJUST) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# Routes with overflow are kept, so that the congestion report and the
+# database show where; the stage then stops.
+pin_access
+set congestion_report $::env(STAGE_DIR)/reports/congestion.rpt
+global_route -congestion_iterations 20 -verbose -allow_congestion \
+  -congestion_report_file $congestion_report
+if {[file exists $congestion_report] && [file size $congestion_report] > 0} {
+  write_db $::env(STAGE_DIR)/5_1_grt_overflow.odb
+  error "global route overflow, see $congestion_report"
+}
+estimate_parasitics -global_routing
+puts "Global route before repair"
+report_stage
+
+# Electrical and timing repair on the routes' parasitics
+repair_design -verbose
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(STAGE_DIR)/reports/congestion_repair_design.rpt
+
+estimate_parasitics -global_routing
+repair_timing -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) \
+  -repair_tns 100 -verbose
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(STAGE_DIR)/reports/congestion_repair_timing.rpt
+
+# A margin on the ratio leaves room for the detailed router's longer wires,
+# so that fewer rounds of repair follow detailed routing.
+repair_antennas -iterations 5 -ratio_margin 30
+check_placement -verbose
+global_connect
+check_antennas -report_file $::env(STAGE_DIR)/reports/grt_antennas.log
+
+estimate_parasitics -global_routing
+puts "Global route after repair"
+report_stage
+report_checks -path_delay max -group_path_count 5 -format end
+report_checks -path_delay max -fields {slew capacitance fanout} -digits 3
+
+write_db $::env(STAGE_DIR)/5_1_grt.odb

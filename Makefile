@@ -53,7 +53,8 @@ signoff:
 # Pictures
 # =============================================================================
 
-# runs/placed.png, from the detailed placement
-picture: $(STAGE_DIR)/3_place.odb
+# runs/layout.png, from the final database
+PICTURE_DB ?= $(STAGE_DIR)/6_final.odb
+picture: $(PICTURE_DB)
 	DB=$< OUT=$(STAGE_DIR)/placement.txt openroad -no_init -no_splash -exit scripts/placement_picture.tcl
-	$(PYTHON) scripts/placement_picture.py $(STAGE_DIR)/placement.txt runs/placed.png 1200
+	$(PYTHON) scripts/placement_picture.py $(STAGE_DIR)/placement.txt runs/layout.png 1200

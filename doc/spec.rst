@@ -705,9 +705,9 @@ The table below gives the bands from north to south.
                             Revision B command wiring
    =============  ========  ==========================================================================
 
-Macros sit on the manufacturing grid with their top edges about 0.8 um above a multiple of 6.9 um, with
-halos that keep standard-cell rows away from their pins. The extractor's reach to L0 and L3 and the
-engines' reach to their lanes are registered transports of one cycle each.
+Macros sit on the manufacturing grid with their pin faces on a multiple of 6.9 um (the global routing
+grid), with halos that keep standard-cell rows away from their pins. The extractor's reach to L0 and L3
+and the engines' reach to their lanes are registered transports of one cycle each.
 
 11.3 Pins and layers
 --------------------

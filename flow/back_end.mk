@@ -7,7 +7,10 @@
 # =============================================================================
 
 export CTS_BUF_LIST       = sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
-export SETUP_SLACK_MARGIN = 0.05
+# Setup read 1.1 ns worse on global routes than on the placement estimate,
+# mostly on the engines' long multiplier paths, so repair after the tree aims
+# at a margin.
+export SETUP_SLACK_MARGIN = 0.50
 export HOLD_SLACK_MARGIN  = 0.10
 
 # =============================================================================
@@ -15,7 +18,10 @@ export HOLD_SLACK_MARGIN  = 0.10
 # =============================================================================
 
 # Capacity reductions on met1 to met4 for global routing
-export GRT_ADJUST ?= 0.45 0.35 0.10 0.10
+export GRT_ADJUST ?= 0.20 0.20 0.20 0.20
+
+# Congested global routing cells allowed before the stage stops
+export GRT_OVERFLOW_LIMIT ?= 0
 
 # =============================================================================
 # Finishing

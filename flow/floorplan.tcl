@@ -84,12 +84,13 @@ set core_bottom $margin_y
 set core_top    [expr {$margin_y + $core_height}]
 set core_middle [expr {$margin_x + $core_width / 2}]
 
-# SRAM top edges sit 0.8 um above a multiple of 6.9 um, where their pins
-# routed cleanly on this kit.
+# SRAM pin faces sit on the global router's 6.9 um grid. A face 0.8 um above
+# a grid line left the cell above it without vertical capacity, and 47 to 62
+# such cells overflowed; on the grid line none did.
 proc sram_top {y direction} {
-  set steps [expr {($y - 0.8) / 6.9}]
+  set steps [expr {$y / 6.9}]
   set steps [expr {$direction eq "up" ? ceil($steps) : floor($steps)}]
-  return [expr {round((6.9 * $steps + 0.8) * 1000) / 1000.0}]
+  return [expr {round(6.9 * $steps * 1000) / 1000.0}]
 }
 
 proc on_sites {x} {

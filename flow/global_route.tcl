@@ -11,16 +11,32 @@ foreach layer {met1 met2 met3 met4} adjustment $::env(GRT_ADJUST) {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
+# The tree's non-default rules stop the router's maze stage on a clock net
+# with GRT-0183, so the clock nets take the default rule.
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+  }
+}
+
 # Routes with overflow are kept, so that the congestion report and the
-# database show where; the stage then stops.
+# database show where. More congested cells than GRT_OVERFLOW_LIMIT stop the
+# stage.
 pin_access
 set congestion_report $::env(STAGE_DIR)/reports/congestion.rpt
+file delete -force $congestion_report
 global_route -congestion_iterations 20 -verbose -allow_congestion \
   -congestion_report_file $congestion_report
-if {[file exists $congestion_report] && [file size $congestion_report] > 0} {
-  write_db $::env(STAGE_DIR)/5_1_grt_overflow.odb
-  error "global route overflow, see $congestion_report"
+set congested 0
+if {[file exists $congestion_report]} {
+  set congested [regexp -all {violation type:} [read [open $congestion_report]]]
 }
+puts "Global route: $congested congested cells, limit $::env(GRT_OVERFLOW_LIMIT)"
+if {$congested > $::env(GRT_OVERFLOW_LIMIT)} {
+  write_db $::env(STAGE_DIR)/5_1_grt_overflow.odb
+  error "global route overflow in $congested cells, see $congestion_report"
+}
+
 estimate_parasitics -global_routing
 puts "Global route before repair"
 report_stage

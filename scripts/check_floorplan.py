@@ -22,7 +22,7 @@ UTILIZATION_BELOW = 0.5
 UTILIZATION_ABOVE = 6.0
 ASPECT_TOLERANCE = 0.15
 SRAM_GRID_UM = 6.9
-SRAM_GRID_OFFSET_UM = 0.8
+SRAM_GRID_OFFSET_UM = 0.0
 
 LANE_NAME = re.compile(r"^u_lane(\d)/")
 ENGINE_NAME = re.compile(r"^u_engine(\d)/")

@@ -631,9 +631,13 @@ module btk_engine #(
     end
   end
 
+  // The engine's own element bit is a constant, not a register
+  logic [6:0] track_slot;
+  assign track_element = {track_slot, ENGINE_BIT};
+
   always_ff @(posedge engine_clock) begin
     if (slot[5]) begin
-      track_element  <= {write_element, ENGINE_BIT};
+      track_slot     <= write_element;
       track_phase    <= theta_new + product[1][24:1];
       track_weak     <= update_weak;
       track_overflow <= update_overflow;

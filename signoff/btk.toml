@@ -73,3 +73,34 @@ name = ["scan_out[7]"]
 modes = ["func"]
 output_ns = [0.0, 16.0]
 load_ff = 10.0
+
+# Clock domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_cfg_port.request_level", "u_cfg_port.answer_level"]
+reason = "register port request level into clk_trk and answer level back into clk_cfg, two-flop btk_sync each"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_trk_n"]
+to     = ["u_trk_reset_sync.meta_n"]
+modes  = ["func"]
+reason = "rst_trk_n pin into its own two-flop synchronizer; test mode bypasses it"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_cfg_n"]
+to     = ["u_cfg_reset_sync.meta_n"]
+modes  = ["func"]
+reason = "rst_cfg_n pin into its own two-flop synchronizer; test mode bypasses it"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_cfg_port.access_address", "u_cfg_port.access_wdata", "u_cfg_port.access_write"]
+reason = "request holding register, stable from before the request level rises until the answer; clk_trk reads it only behind the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_cfg_port.rdata_hold"]
+to     = ["u_cfg_port.cfg_rdata"]
+reason = "read data holding register, loaded before the answer level rises; cfg_rdata takes it only behind the synchronized answer"

@@ -17,8 +17,11 @@ export HOLD_SLACK_MARGIN  = 0.10
 # Routing
 # =============================================================================
 
-# Capacity reductions on met1 to met4 for global routing
-export GRT_ADJUST ?= 0.20 0.20 0.20 0.20
+# Capacity reductions on met1 to met4 for global routing. With 0.2 on every
+# layer the global routes fit but loaded met1 so that detailed routing kept
+# 50,000 violations (38,000 met1 shorts) after three passes; with 0.45 and
+# 0.35 on met1 and met2 the central strip overflowed in 122 cells.
+export GRT_ADJUST ?= 0.35 0.30 0.10 0.10
 
 # Congested global routing cells allowed before the stage stops
 export GRT_OVERFLOW_LIMIT ?= 0

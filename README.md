@@ -10,46 +10,69 @@ per element and interval to the beam-steering controller. Four correlator
 lanes accumulate the element samples against the tile's reference, a CORDIC
 extractor turns the finished sums into magnitude and phase, two Kalman engines
 update the tracks, and a formatter adds each element's calibration offset. The
-block is one flat level in sky130hd at 83.3 MHz with seven OpenRAM SRAMs. It is
-not signed off: the design has been placed, not yet routed.
+block is one flat level in sky130hd at 83.3 MHz with seven OpenRAM SRAMs.
+It is routed to GDS and has had one whole sign-off run, which is open: setup,
+slew, capacitance, port skew, clock slew and three antenna nets are missed, as
+listed below. RTL freeze is declared (section Status).
 
-![Placed design](runs/placed.png)
+![Layout](runs/layout.png)
 
-The picture shows the placed database of run C1 (`runs/README.md`), the flow
-of this commit from a clean checkout: four lane banks in the north row, the
-engine state banks and the calibration table in the south row, and the logic
-in the strips between them. `make picture` draws it.
+The picture shows the routed database of run F1 (`runs/README.md`) before
+fill: four lane banks in the north row, the engine state banks and the
+calibration table in the south row, standard cells in red and buffers in
+blue. `make picture` draws it.
 
 ## Targets and results
 
 The table below compares the specification's targets with the latest
-measurements. Slack at placement uses ideal clocks with 5% OCV, 0.36 ns setup
-uncertainty and scan flops in, at ss_100C_1v60.
+measurements. Sign-off figures come from the whole
+`signoff run` on run F1 (flow and frozen RTL of commit de669fe, 14 threads after placement), at
+ss_100C_1v60 with 5% OCV and extracted parasitics unless a corner is named.
+Report excerpts are in `runs/signoff/`.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| clk_trk period | 12.0 ns | placed WNS -0.12 ns, TNS -0.13 ns | run C1, commit 568e81e |
-| First placed run, worst setup slack | -0.6 ns or better | -0.12 ns (C1), +1.06 ns (P1, earlier floorplan) | runs C1 and P1 |
-| update_cycles | at most 1,264 | 1,050 | bench workload run, `make function` |
+| clk_trk setup | 12.0 ns period, slack at least 0 | -0.171 ns, 7 of 11,056 endpoints, TNS -0.658 ns (engine 0 operand select into multiplier 1) | sign-off slack, F1 |
+| Hold, all corners and modes | slack at least 0 | met | sign-off slack, F1 |
+| Scan shift at 25 MHz | slack at least 0 | met | sign-off slack, shift mode, F1 |
+| Port registers within the mean clock arrival | 0.5 ns (with macros) | 0.595 ns, 69 of 133 port registers over | sign-off clocks, F1 |
+| Clock pin slew at tt_025C_1v80 | 150 ps | 466 ps at the reset synchronizer, 7 of 5,359 pins | sign-off clocks, F1 |
+| Slew and capacitance | 0.5 ns, Liberty capacitance | 2,645 pins over 0.5 ns (worst an SRAM address pin, 9.6 ns), 16 SRAM output pins over capacitance | sign-off electrical, F1 |
+| Antenna | none | 3 nets into lane SRAM data inputs | sign-off antenna, F1 |
+| update_cycles | at most 1,264 | 1,050 | bench workload run |
 | set_cycles | at most 80 | 73 | bench workload run |
-| latency_cycles | at most 32 | 26 | bench workload run |
-| RTL line and branch coverage | 90% | 98.6% lines, 97.0% branches | `make function` |
-| Utilization | 46% | 44.2% at the floorplan, 50.3% after placement repair | run C1 |
-| Outline | about 3:1 | core 3,624.8 x 1,210.4 um, die 3,645.0 x 1,232.2 um | run C1 |
-| Hold, IR drop, DRC, LVS, routing | | not run yet | |
+| latency_cycles | at most 32 | 26 | bench and `make latency` |
+| RTL line and branch coverage | 90% | 98.6% lines, 97.0% branches | sign-off coverage |
+| Utilization | 46% | 48.07% placed, 49.32% routed (cells and taps with macros, fill and decap left out) | `make utilization`, F1 |
+| Outline | about 3:1 | core 3,623.88 x 1,210.40 um, die 3,644.12 x 1,232.16 um (4,490,139 um2) | F1 |
+| Scan chains | every flop, 7 + 1 chains | 5,359 flops, chains of 747 to 748 and 129, all flushed | `make scan-shift`, F1 netlist |
+| Control outputs after reset | never unknown | known at every edge from the fifth after reset | `make reset-sim`, F1 netlist |
+| Register clock skew (own limit) | 300 ps | 1.39 ns slow, 0.60 ns fast, with the final SPEF; 3 SRAM clock pins 0.54 to 0.71 ns from the register mean | `make clock-tree`, F1 |
+| IR drop | 3% per rail | see `runs/signoff/` | sign-off ir, F1 |
 
 ## Status
 
-Closed: specification, reference model, RTL of every unit, the self-checking
-testbench (eleven runs, all passing), coverage, mutants, both modes'
-constraints (the early sign-off run passes on the placed database), and
-the flow through detailed placement on the designed floorplan.
+RTL freeze is declared at commit d11d08d. After it, an RTL change needs a
+reason from a report, a review or a failing test. The frozen netlist has
+70,706 cells with 416,622 um2 of standard-cell area (1,939,262 um2 with the
+seven macros); at 46% utilization and about 3:1 it gives the core and die
+above.
 
-Open: setup at placement (C1 misses by 0.12 ns inside engine 1's multiplier),
-clock tree, routing, GDS, a whole sign-off run, the static IR-drop analysis
-and RTL freeze. Global placement takes 35 minutes, so CI takes about 50
-minutes against an aim of 20. The engine count is kept at two (see
-`runs/trial_synthesis.rst`). Open items stand in `signoff/pending`.
+Closed: specification, reference model, RTL, testbench (eleven runs), coverage,
+mutants, both modes' constraints, the floorplan, scan, placement, clock tree,
+routing with no router violations, fill, GDS, equivalence with the synthesized
+netlist and with the RTL, crossings, LVS, and the own scan, reset, utilization
+and latency checks.
+
+Open, each in `signoff/pending` with its figure: setup at ss_100C_1v60
+(-0.171 ns), slew and capacitance on long nets into and out of the SRAMs,
+port register skew, clock slew at the reset synchronizer, three antenna nets,
+and the own register skew limit. The last detailed routing added antenna
+diodes after the repair, and no repair follows them yet.
+
+The design is one level: every unit is flattened into `btk`, and no unit is
+hardened as a partition of its own, so flat timing across a hierarchy of
+partitions does not apply. Sign-off times the whole block flat.
 
 ## Build and test
 
@@ -59,9 +82,27 @@ The test command, which CI runs, is:
 
 It runs the model's unit tests, `signoff run signoff/btk.toml --only
 lock,design,bench,coverage,mutants`, synthesis and the flow through global
-placement, scan stitching and detailed placement with the constraint, grid
-and floorplan checks (`make ci-place`), and `signoff run --early` on the
-placed database. Each stage writes its database under `build/btk/`.
+placement and scan stitching with the constraint, grid and floorplan checks
+(`make ci-place`), `signoff run --early` on a legalized copy of that
+placement, and the scan shift and four-state reset runs on its netlist, each
+with its failing case (`make ci-gate`).
+
+The whole flow and the sign-off are separate targets:
+
+| Target | Result |
+|---|---|
+| `make place` | placed and stitched database, `build/btk/3_place.odb` |
+| `make cts`, `make grt`, `make route`, `make final` | clock trees and repair, global routes, detailed routes, fill with the final netlist and SPEF |
+| `make gds` | `build/btk/6_final.gds` with the SRAM layouts merged |
+| `make handoff` | GDS, netlist, SPEF, both modes' SDC, abstract LEF and Liberty at both corners in `build/handoff/` |
+| `make signoff` | `signoff run signoff/btk.toml`, the whole sign-off |
+| `make scan-shift reset-sim` | flush of all eight scan chains and the four-state reset run on `build/btk/6_final.v` |
+| `make utilization clock-tree latency` | utilization, clock skew and insertion delay per corner, command latency |
+| `make picture` | `runs/layout.png` |
+
+Each stage writes its database under `build/btk/` and is redone when the
+content of one of its sources changes. Every own check has a `-bad` target
+that must see it fail on a broken input kept in `tests/cases/`.
 
 ## Tools
 
@@ -78,10 +119,10 @@ installs.
 | `rtl/` | SystemVerilog of the block, one module per file |
 | `tb/` | self-checking testbench |
 | `model/` | bit-accurate reference model |
-| `tests/` | model tests, case generator and generated cases |
+| `tests/` | model tests, case generator, generated cases, failing cases of the own checks, gate-level testbench |
 | `constraints/` | SDC for the `func` and `shift` modes |
-| `flow/` | synthesis settings and the floorplan, grid, scan and placement stages |
-| `scripts/` | floorplan and scan check of the placed design |
-| `signoff/` | sign-off configuration and the locked limits |
+| `flow/` | synthesis settings and the floorplan, grid, scan, placement, clock tree, routing, finishing and hand-off stages |
+| `scripts/` | own checks and measurements, power sources, layout picture |
+| `signoff/` | sign-off configuration, static drop sources and the locked limits |
 | `doc/` | specification, interface and design review |
-| `runs/` | run table and run records |
+| `runs/` | run table, run records and sign-off report excerpts |

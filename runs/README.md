@@ -15,3 +15,5 @@ stage does not give them.
 | S1 | e4c3420 | synthesis | | | | | | 417,124 | `trial_synthesis.rst` |
 | P1 | RTL of e4c3420 with uncommitted edits, before the cfg_rdata fix of 67c6e6d; flow as committed in 085ba23 | detailed placement | +1.06 | 0.00 | +0.06 (ideal clocks) | | | 0.495 mm2 after repair | `p1_first_placement.rst` |
 | C1 | 568e81e | detailed placement, from a clean checkout | -0.12 | -0.13 | +0.06 (ideal clocks) | | | 0.684 mm2 cells and taps after repair | `c1_clean_checkout.rst` |
+| R1 | 05f8069 and 59404fe, RTL before d11d08d | global route | +0.44 | 0.00 | +0.05 | 0 | | 632,341 um2 cells and taps | `r1_clock_and_routes.rst` |
+| F1 | de669fe (RTL frozen at d11d08d), 14 threads after placement | GDS, whole sign-off | -0.171 | -0.658 | met | 0 | 0 router violations | 640,624 um2 cells and taps | `f1_first_signoff.rst` |

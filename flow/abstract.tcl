@@ -30,4 +30,4 @@ if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $out/btk.lef
 }
 
-write_timing_model -corner $corner -library_name btk_$corner $out/btk_$corner.lib
+write_timing_model -scene $corner -library_name btk_$corner $out/btk_$corner.lib

@@ -74,6 +74,7 @@ estimate, which the routed clock wires do not keep.
 4. Not run or not judged
 ========================
 
-The hand-off views (``make handoff``) were not built for this run. The
-static drop and DRC results are those of the sign-off run's report; the
-clock tree was not rebalanced on routed parasitics.
+``make handoff`` wrote the GDS, netlist, SPEF, both SDC files, the abstract
+LEF and Liberty views at both corners (each corner in a session of its own)
+from F1; none of these views was read back or checked. The clock tree was
+not rebalanced on routed parasitics.

@@ -33,7 +33,7 @@ Report excerpts are in `runs/signoff/`.
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | clk_trk setup | 12.0 ns period, slack at least 0 | -0.171 ns, 7 of 11,056 endpoints, TNS -0.658 ns (engine 0 operand select into multiplier 1) | sign-off slack, F1 |
-| Hold, all corners and modes | slack at least 0 | met | sign-off slack, F1 |
+| Hold, all corners and modes | slack at least 0 | met, +0.043 ns worst (ff_n40C_1v95) | sign-off slack, F1 |
 | Scan shift at 25 MHz | slack at least 0 | met | sign-off slack, shift mode, F1 |
 | Port registers within the mean clock arrival | 0.5 ns (with macros) | 0.595 ns, 69 of 133 port registers over | sign-off clocks, F1 |
 | Clock pin slew at tt_025C_1v80 | 150 ps | 466 ps at the reset synchronizer, 7 of 5,359 pins | sign-off clocks, F1 |
@@ -48,7 +48,9 @@ Report excerpts are in `runs/signoff/`.
 | Scan chains | every flop, 7 + 1 chains | 5,359 flops, chains of 747 to 748 and 129, all flushed | `make scan-shift`, F1 netlist |
 | Control outputs after reset | never unknown | known at every edge from the fifth after reset | `make reset-sim`, F1 netlist |
 | Register clock skew (own limit) | 300 ps | 1.39 ns slow, 0.60 ns fast, with the final SPEF; 3 SRAM clock pins 0.54 to 0.71 ns from the register mean | `make clock-tree`, F1 |
-| IR drop | 3% per rail | see `runs/signoff/` | sign-off ir, F1 |
+| IR drop | 3% per rail | 0.56% (10.1 mV), fed at both ends of every met5 strap | sign-off ir, F1 |
+| DRC and LVS | clean | 0 DRC violations, LVS matched (SRAMs as the kit's black boxes) | sign-off drc and lvs, F1 |
+| Power (workload run) | | 105.3 mW, 55.9 mW of it in the SRAMs | sign-off power, F1 |
 
 ## Status
 
@@ -60,9 +62,11 @@ above.
 
 Closed: specification, reference model, RTL, testbench (eleven runs), coverage,
 mutants, both modes' constraints, the floorplan, scan, placement, clock tree,
-routing with no router violations, fill, GDS, equivalence with the synthesized
-netlist and with the RTL, crossings, LVS, and the own scan, reset, utilization
-and latency checks.
+routing with no router or DRC violations, fill, GDS, equivalence with the
+synthesized netlist and with the RTL, crossings, LVS, static drop, and the own
+scan, reset, utilization and latency checks. In run F1 the sign-off's other
+failures were only pending rows for checks that then passed; those rows were
+removed (`runs/signoff/f1_signoff.txt`).
 
 Open, each in `signoff/pending` with its figure: setup at ss_100C_1v60
 (-0.171 ns), slew and capacitance on long nets into and out of the SRAMs,

@@ -64,6 +64,10 @@ The table below lists every port of ``btk``.
 "B: south" means the middle third of the south edge in Revision B. The middle third of the south edge
 holds no pin in the base revision. The supply pins are the met5 straps.
 
+Scan shift does not block the SRAMs' chip selects and write enables, so shifting can write any word
+of every bank, the calibration table included. After scan test the host must reset the block and load
+the calibration table again before tracking.
+
 
 3 Sample Stream
 ===============

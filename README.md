@@ -19,8 +19,7 @@ listed below. RTL freeze is declared (section Status).
 
 The picture shows the routed database of run F1 (`runs/README.md`) before
 fill: four lane banks in the north row, the engine state banks and the
-calibration table in the south row, standard cells in red and buffers in
-blue. `make picture` draws it.
+calibration table in the south row, logic in red and flops in blue. `make picture` draws it.
 
 ## Targets and results
 
@@ -56,7 +55,7 @@ Report excerpts are in `runs/signoff/`.
 
 RTL freeze is declared at commit d11d08d. After it, an RTL change needs a
 reason from a report, a review or a failing test. The frozen netlist has
-70,706 cells with 416,622 um2 of standard-cell area (1,939,262 um2 with the
+70,706 cells by Yosys's count with 416,622 um2 of standard-cell area (1,939,262 um2 with the
 seven macros); at 46% utilization and about 3:1 it gives the core and die
 above.
 
@@ -70,9 +69,10 @@ removed (`runs/signoff/f1_signoff.txt`).
 
 Open, each in `signoff/pending` with its figure: setup at ss_100C_1v60
 (-0.171 ns), slew and capacitance on long nets into and out of the SRAMs,
-port register skew, clock slew at the reset synchronizer, three antenna nets,
-and the own register skew limit. The last detailed routing added antenna
-diodes after the repair, and no repair follows them yet.
+port register skew, clock slew at the reset synchronizer and three antenna
+nets. The own register skew limit is missed too (`runs/signoff/clock_tree.txt`).
+The last detailed routing added antenna diodes after the repair, and no
+repair follows them yet.
 
 The design is one level: every unit is flattened into `btk`, and no unit is
 hardened as a partition of its own, so flat timing across a hierarchy of

@@ -40,9 +40,11 @@ Every item passed in design, bench, size, coverage, mutants, crossings,
 equiv, rtl, gatesim, grid, macros, placement, parasitics, corners,
 constrained, sdc, exceptions, power, ir, routing, drc, lvs and goals, but for
 the rows of the older ``signoff/pending`` that no longer matched a failure;
-those rows are removed. DRC found 0 violations, the static drop is 0.56%
-(10.1 mV) and the workload's power 105.3 mW. The verdict lines are in
-``runs/signoff/f1_signoff.txt``. The misses are listed in
+those rows are removed. A second whole run with ``--record`` and the present
+list ended ``SIGNOFF OPEN``, with 25 checks passed and antenna, slack, clocks
+and electrical open. DRC found 0 violations, the static drop is 0.56%
+(10.1 mV) and the workload's power 105.3 mW. The second run's verdict lines
+are in ``runs/signoff/f1_signoff.txt`` and its figures in ``runs/signoff.csv``. The misses are listed in
 ``signoff/pending``:
 
 .. code-block:: text

@@ -63,9 +63,10 @@ Closed: specification, reference model, RTL, testbench (eleven runs), coverage,
 mutants, both modes' constraints, the floorplan, scan, placement, clock tree,
 routing with no router or DRC violations, fill, GDS, equivalence with the
 synthesized netlist and with the RTL, crossings, LVS, static drop, and the own
-scan, reset, utilization and latency checks. In run F1 the sign-off's other
-failures were only pending rows for checks that then passed; those rows were
-removed (`runs/signoff/f1_signoff.txt`).
+scan, reset, utilization and latency checks. The whole sign-off run on F1
+with `--record` and the present pending list ends `SIGNOFF OPEN`: 25 checks
+pass and antenna, slack, clocks and electrical are open
+(`runs/signoff/f1_signoff.txt`, figures in `runs/signoff.csv`).
 
 Open, each in `signoff/pending` with its figure: setup at ss_100C_1v60
 (-0.171 ns), slew and capacitance on long nets into and out of the SRAMs,

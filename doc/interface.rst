@@ -64,8 +64,10 @@ The table below lists every port of ``btk``.
 "B: south" means the middle third of the south edge in Revision B. The middle third of the south edge
 holds no pin in the base revision. The supply pins are the met5 straps.
 
-Scan shift does not block the SRAMs' chip selects and write enables, so shifting can write any word
-of every bank, the calibration table included. After scan test the host must reset the block and load
+While ``scan_en`` is high every SRAM chip select is held inactive, so scan shift neither reads nor
+writes a memory. Capture cycles (``scan_en`` low, ``test_mode`` high) clock the SRAMs with whatever
+the scanned-in state drives onto their selects and write enables, so a capture cycle can write a word
+of any bank, the calibration table included. After scan test the host must reset the block and load
 the calibration table again before tracking.
 
 

@@ -557,7 +557,7 @@ the clock gate that drives each clock pin.
    Instance           Macro   Orientation  Port 0                            Port 1              Clock pins
    =================  ======  ===========  ================================  ==================  ==================================
    lane bank k (4)    256x32  R0           accumulate write, extractor read  accumulate read     clk0 and clk1 from lane k's gate
-   state bank m (2)   512x32  MX           every engine read and write       unused (csb1 high)  clk0 and clk1 from engine m's gate
+   state bank m (2)   512x32  MX           every engine read and write       unused (csb1 high)  clk0 from engine m's gate; clk1 tied low
    calibration table  256x32  R0           register port write and read      formatter read      clk0 and clk1 on ungated clk_trk
    =================  ======  ===========  ================================  ==================  ==================================
 
@@ -663,6 +663,10 @@ Scan replaces every flop. There are eight chains, stitched by placement after gl
 clocks at 25 MHz with ``scan_en`` and ``test_mode`` at 1. The RTL ties ``scan_out`` to 0 and leaves
 ``scan_in`` unread, and the flow connects them.
 
+While ``scan_en`` is high every chip select of the seven macros is held inactive, so shifting neither
+writes nor reads a memory and the calibration table keeps its contents through scan shift. Capture
+cycles (``scan_en`` low, ``test_mode`` high) may still access the memories.
+
 No chain ends on a synchronizer's first stage. The last flop of a chain drives ``scan_out`` directly,
 and the first stage of a synchronizer must drive only its second stage to keep its settling time.
 
@@ -676,8 +680,16 @@ and the first stage of a synchronizer must drive only its second stage to keep i
 Utilization counts standard cells (taps included, fill and decap excluded) and the seven macros over
 the core, and is 46%. The five 256x32 macros are 479.78 by 397.5 um and the two 512x32 macros are 683.1
 by 416.54 um, together 1.52 mm². With about 0.45 mm² of cells the core is 1.97 / 0.46 = 4.29 mm², and
-an aspect ratio of 3:1 gives a core of about 3,590 by 1,195 um. The frozen netlist fixes the outline at
-RTL freeze.
+an aspect ratio of 3:1 gives a core of about 3,590 by 1,195 um.
+
+The frozen netlist of RTL freeze fixed the outline. Its standard cells, each flop counted at its scan
+twin's size, took 416,622 um², and the macros 1,522,640 um². Taps stand in a checkerboard, one every
+28 um of each row, and take a fixed share of the rows' area but none of the macros' halos. Solving
+utilization = (cells + macros + taps) / core = 46% with a height of whole 2.72 um rows and a width of
+whole 0.46 um sites at about 3:1 gave a core of 3,623.88 by 1,210.40 um. The die adds 22 sites east and
+west and four rows north and south: 3,644.12 by 1,232.16 um, 4,490,139 um². These numbers are now a
+limit of this specification: the floorplan writes them as numbers, and a later netlist does not move
+the core, the macros or the pins.
 
 A single row of the seven macros would be 3,765 um long, more than the core. Turning the macros would
 put their met4 pins on vertical edges and stretch every accumulate around a 480 um side, so the macros

@@ -29,18 +29,22 @@ proc microns {value} {
 # off the pins on all four faces.
 set halo 10.0
 
-# Area of cells and macros, with each flop counted at its scan twin's size,
-# because the scan stage swaps them before placement
+# The outline was set at RTL freeze from the frozen netlist: 46% utilization
+# (cells at their scan twins' size, the seven macros, and taps in a
+# checkerboard) at about 3:1, rounded to rows and sites. The derivation is in
+# the specification (section Floorplan). The outline is now a specification
+# limit and is written here as numbers, so that a resynthesis does not move
+# the core, the macros or the pins by a site or a row.
+set core_width  3623.88
+set core_height 1210.40
+
+# Utilization of this netlist in that outline, for the log only
 set cell_area 0.0
 set macro_area 0.0
-set macro_keepout 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  set width  [microns [$master getWidth]]
-  set height [microns [$master getHeight]]
   if {[$master isBlock]} {
-    set macro_area    [expr {$macro_area + $width * $height}]
-    set macro_keepout [expr {$macro_keepout + ($width + 2 * $halo) * ($height + 2 * $halo)}]
+    set macro_area [expr {$macro_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
     continue
   }
   if {[regsub {__(e?)df} [$master getName] {__s\1df} twin_name]} {
@@ -48,17 +52,6 @@ foreach inst [$block getInsts] {
   }
   set cell_area [expr {$cell_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
 }
-
-# Taps stand in a checkerboard, one per row every twice the tap distance, so
-# they take a fixed share of the area that keeps rows.
-set tap_master [$db findMaster $::env(TAP_CELL_NAME)]
-set tap_area   [expr {[microns [$tap_master getWidth]] * [microns [$tap_master getHeight]]}]
-set tap_share  [expr {$tap_area / (2.0 * $::env(TAP_DISTANCE) * $row_height)}]
-
-set utilization [expr {$::env(CORE_UTILIZATION) / 100.0}]
-set core_area   [expr {($cell_area + $macro_area - $tap_share * $macro_keepout) / ($utilization - $tap_share)}]
-set core_height [expr {ceil(sqrt($core_area / $::env(CORE_ASPECT)) / $row_height) * $row_height}]
-set core_width  [expr {round($core_area / $core_height / $site_width) * $site_width}]
 
 # The margin keeps the core on the site and row grid of the die.
 set margin_x [expr {22 * $site_width}]
@@ -71,7 +64,8 @@ initialize_floorplan -site $::env(PLACE_SITE) \
   -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
 source $::env(PLATFORM_DIR)/make_tracks.tcl
 
-puts [format "Outline: cells %.0f um2, macros %.0f um2, tap share %.2f%%" $cell_area $macro_area [expr {100 * $tap_share}]]
+puts [format "Outline: cells %.0f um2, macros %.0f um2, %.2f%% of the core" $cell_area $macro_area \
+  [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 puts [format "Outline: core %.2f x %.2f um, die %.2f x %.2f um" $core_width $core_height $die_width $die_height]
 
 # =============================================================================

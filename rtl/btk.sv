@@ -135,6 +135,7 @@ module btk #(
     .clock        (clk_trk),
     .reset        (reset_trk),
     .test_enable  (test_enable),
+    .scan_shift   (scan_en),
     .beat_valid   (beat_valid),
     .beat_index   (beat_index),
     .beat_elem_i  (beat_elem_i),
@@ -155,6 +156,7 @@ module btk #(
     .clock        (clk_trk),
     .reset        (reset_trk),
     .test_enable  (test_enable),
+    .scan_shift   (scan_en),
     .beat_valid   (beat_valid),
     .beat_index   (beat_index),
     .beat_elem_i  (beat_elem_i),
@@ -175,6 +177,7 @@ module btk #(
     .clock        (clk_trk),
     .reset        (reset_trk),
     .test_enable  (test_enable),
+    .scan_shift   (scan_en),
     .beat_valid   (beat_valid),
     .beat_index   (beat_index),
     .beat_elem_i  (beat_elem_i),
@@ -195,6 +198,7 @@ module btk #(
     .clock        (clk_trk),
     .reset        (reset_trk),
     .test_enable  (test_enable),
+    .scan_shift   (scan_en),
     .beat_valid   (beat_valid),
     .beat_index   (beat_index),
     .beat_elem_i  (beat_elem_i),
@@ -273,6 +277,7 @@ module btk #(
     .clock              (clk_trk),
     .reset              (reset_trk),
     .test_enable        (test_enable),
+    .scan_shift         (scan_en),
     .pass_start         (pass_start),
     .pass_sets_current  (pass_sets_current),
     .pass_sets_previous (pass_sets_previous),
@@ -302,6 +307,7 @@ module btk #(
     .clock              (clk_trk),
     .reset              (reset_trk),
     .test_enable        (test_enable),
+    .scan_shift         (scan_en),
     .pass_start         (pass_start),
     .pass_sets_current  (pass_sets_current),
     .pass_sets_previous (pass_sets_previous),
@@ -357,17 +363,19 @@ module btk #(
     .cmd_phase        (cmd_phase)
   );
 
-  // Both ports run on ungated clk_trk, so a register write is never lost
+  // Both ports run on ungated clk_trk, so a register write is never lost.
+  // Both chip selects are held inactive while scan data shifts (design
+  // review B1).
   btk_sram_256x32 u_cal (
     .clk0   (clk_trk),
-    .csb0   (!cal_enable),
+    .csb0   (!cal_enable || scan_en),
     .web0   (!cal_write),
     .wmask0 (4'hF),
     .addr0  (cal_address),
     .din0   (cal_wdata),
     .dout0  (cal_rdata),
     .clk1   (clk_trk),
-    .csb1   (!cal_read_enable),
+    .csb1   (!cal_read_enable || scan_en),
     .addr1  (cal_read_address),
     .dout1  (cal_read_word)
   );

@@ -9,6 +9,7 @@ module btk_engine #(
   input  logic        clock,
   input  logic        reset,
   input  logic        test_enable,
+  input  logic        scan_shift,
 
   input  logic        pass_start,
   input  logic [7:0]  pass_sets_current,
@@ -267,18 +268,20 @@ module btk_engine #(
   logic [15:0] p01_new;
   logic [15:0] p11_new;
 
-  // Chip select stays low, so the port reads word 3 of element 0 whenever it
-  // has nothing else to do. That is the first read of a pass, which can then
-  // be taken on the edge right after pass_start.
+  // Chip select stays low in function mode, so the port reads word 3 of
+  // element 0 whenever it has nothing else to do. That is the first read of
+  // a pass, which can then be taken on the edge right after pass_start. It
+  // is held inactive while scan data shifts (design review B1). Port 1 is
+  // unused: its clock is tied low and its chip select inactive (B2).
   btk_sram_512x32 u_bank (
     .clk0   (engine_clock),
-    .csb0   (1'b0),
+    .csb0   (scan_shift),
     .web0   (bank_write_n),
     .wmask0 (4'hF),
     .addr0  (bank_address),
     .din0   (bank_write_data),
     .dout0  (bank_dout),
-    .clk1   (engine_clock),
+    .clk1   (1'b0),
     .csb1   (1'b1),
     .addr1  (9'd0),
     .dout1  ()

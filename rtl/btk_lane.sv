@@ -8,6 +8,7 @@ module btk_lane #(
   input  logic        clock,
   input  logic        reset,
   input  logic        test_enable,
+  input  logic        scan_shift,
 
   // beat bus
   input  logic        beat_valid,
@@ -82,16 +83,18 @@ module btk_lane #(
   logic [7:0]  port1_address;
   logic [31:0] port1_read_data;
 
+  // Both chip selects are held inactive while scan data shifts, so that a
+  // shift never writes or reads the bank (design review B1).
   btk_sram_256x32 u_bank (
     .clk0   (lane_clock),
-    .csb0   (port0_select_n),
+    .csb0   (port0_select_n | scan_shift),
     .web0   (port0_write_n),
     .wmask0 (4'hF),
     .addr0  (port0_address),
     .din0   (port0_write_data),
     .dout0  (port0_read_data),
     .clk1   (lane_clock),
-    .csb1   (port1_select_n),
+    .csb1   (port1_select_n | scan_shift),
     .addr1  (port1_address),
     .dout1  (port1_read_data)
   );

@@ -94,3 +94,10 @@ max = 1264
 [[goal]]
 figure = "bench_set_cycles"
 max = 80
+
+# Outline, set at RTL freeze by 46% utilization at about 3:1 (die 3,644.12 x 1,232.16 um).
+# The window allows only the rounding of the core to rows and sites.
+[[goal]]
+figure = "die_area_um2"
+min = 4467700
+max = 4512600

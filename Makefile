@@ -13,6 +13,7 @@ all: test
 include flow/flow.mk
 include tests/gate/gate.mk
 include scripts/measure.mk
+-include eco/eco.mk
 
 # =============================================================================
 # Function
@@ -40,7 +41,7 @@ early-check: $(STAGE_DIR)/3_2_check.odb
 ci-gate: $(STAGE_DIR)/3_2_scan_stitch.netlist.v
 	$(MAKE) --no-print-directory scan-shift scan-shift-bad reset-sim reset-sim-bad NETLIST=$<
 
-test: model-test function ci-place early-check ci-gate
+test: model-test function select-check select-check-bad ci-place early-check ci-gate
 
 # =============================================================================
 # Sign-off

@@ -13,7 +13,8 @@ The plan was reviewed before design work against the statement of work alone. Co
 worked through the plan step by step, covering ordinary operation, limits, errors and mode changes,
 and the timing, area, clock and power budgets. Only faults that a failing case could show were kept.
 Findings R1 to R12 come from that review. R13 onwards were found while the specification, the
-reference model and the pipeline timing were written, and were reviewed the same way.
+reference model and the pipeline timing were written, and were reviewed the same way. B1 and B2 change
+the RTL after freeze, and their failing cases come from the netlist and clock tree of run F1.
 
 2 Findings
 ==========
@@ -192,3 +193,27 @@ none, and the test or run that covers it.
      - minor
      - Only bit 31 is write-1-to-clear.
      - bench run: all ones written to STATUS and read back
+   * - B1
+     - Scan shift left every SRAM chip select to the shifting flops. In a shift of all eight chains of
+       the F1 netlist, port 0 of both state banks was selected at all 876 clk_trk edges, and the
+       selects of the calibration table and the lane banks were 0 or unknown at 455 to 817 of them,
+       so shifting read and wrote the macros at random addresses, the calibration table included.
+     - minor
+     - Every csb0 and csb1 is held at 1 while ``scan_en`` is high. Capture cycles can still access the
+       macros, so the host still loads the calibration table again after scan test.
+     - bench run ``test=reset_both``: ``scan_en`` high for 1,000 cycles in ``test_mode``, both resets,
+       then all 256 calibration words read back unchanged. ``make select-check``: all 14 selects at 1
+       at each of 1,002 clk_trk edges with ``scan_en`` high, failing on ``tests/cases/select_bad.sv``,
+       which also fails the read-back. Scan shift run on the stitched placement of this RTL: the
+       selects of all seven macros at 1 at all 876 edges, failing on the F1 netlist and on
+       ``tests/cases/gate_select_bad.py``
+   * - B2
+     - Port 1 of each state bank has no function, yet its clock pin took the engine's gated clock. The
+       F1 clock tree drove 14 macro clock pins where 12 serve an access, and its clock tree check
+       held the two unused ones to the skew limit (+0.365 ns and −0.213 ns from the register mean).
+     - minor
+     - clk1 of both state banks is tied low in the RTL, and csb1 stays high. Twelve macro clock pins
+       remain, as the memory table of the specification lists.
+     - ``make select-check``: clk1 of both state banks never rises in the run, failing on
+       ``tests/cases/select_bad.sv``. The stitched placement's netlist drives both pins from a tie
+       cell's low output

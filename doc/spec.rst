@@ -549,7 +549,8 @@ The seven macros are the PDK's OpenRAM memories ``sky130_sram_1kbyte_1rw1r_32x25
 south face and its address and selects on the west face. Port 1 has its data and clock pins on the
 north face and its address on the east face, except addr1[7:4] of the 256x32 and addr1[8:7] of the
 512x32, which are on the south face near the south-east corner. The table below lists their use and
-the clock gate that drives each clock pin.
+the clock that drives each clock pin. Port 1 of a state bank is unused, and its clock pin is tied low,
+so twelve macro clock pins are on the clock tree.
 
 .. table:: Memory instances
 
@@ -557,7 +558,7 @@ the clock gate that drives each clock pin.
    Instance           Macro   Orientation  Port 0                            Port 1              Clock pins
    =================  ======  ===========  ================================  ==================  ==================================
    lane bank k (4)    256x32  R0           accumulate write, extractor read  accumulate read     clk0 and clk1 from lane k's gate
-   state bank m (2)   512x32  MX           every engine read and write       unused (csb1 high)  clk0 from engine m's gate; clk1 tied low
+   state bank m (2)   512x32  MX           every engine read and write       unused (csb1 high)  clk0 from engine m's gate, clk1 tied low
    calibration table  256x32  R0           register port write and read      formatter read      clk0 and clk1 on ungated clk_trk
    =================  ======  ===========  ================================  ==================  ==================================
 
@@ -630,7 +631,7 @@ high while its domain is in reset, because the reset is synchronous.
                  and clk1                    is due in the next cycle
    extractor     extractor logic             a pass is running
    engine m (2)  engine m logic, state bank  a pass is running
-                 m clk0 and clk1
+                 m clk0
    formatter     formatter logic             a track is offered or a command or boundary is in flight
    ============  ==========================  ==============================================================
 
@@ -682,9 +683,10 @@ the core, and is 46%. The five 256x32 macros are 479.78 by 397.5 um and the two 
 by 416.54 um, together 1.52 mm². With about 0.45 mm² of cells the core is 1.97 / 0.46 = 4.29 mm², and
 an aspect ratio of 3:1 gives a core of about 3,590 by 1,195 um.
 
-The frozen netlist of RTL freeze fixed the outline. Its standard cells, each flop counted at its scan
-twin's size, took 416,622 um², and the macros 1,522,640 um². Taps stand in a checkerboard, one every
-28 um of each row, and take a fixed share of the rows' area but none of the macros' halos. Solving
+The frozen netlist of RTL freeze fixed the outline. Its standard cells took 416,622 um² by the synthesis
+count and 450,148 um² with each flop at its scan twin's size, and the macros 1,522,640 um². Taps stand
+in a checkerboard, one every 28 um of each row, and take 1.64% of the rows' area but none of the
+macros' halos. Solving
 utilization = (cells + macros + taps) / core = 46% with a height of whole 2.72 um rows and a width of
 whole 0.46 um sites at about 3:1 gave a core of 3,623.88 by 1,210.40 um. The die adds 22 sites east and
 west and four rows north and south: 3,644.12 by 1,232.16 um, 4,490,139 um². These numbers are now a

@@ -99,7 +99,7 @@ $(STAGE_DIR)/3_place.odb: $(STAGE_DIR)/3_4_place_dp.odb
 # Clock tree to GDS
 # =============================================================================
 
-BACK_END := $(FLOW_DIR)/constraints.tcl $(FLOW_DIR)/back_end.mk
+BACK_END := $(FLOW_DIR)/constraints.tcl $(FLOW_DIR)/back_end.mk $(FLOW_DIR)/clock_balance.tcl
 
 $(eval $(call stage,4_cts,3_place.odb,cts))
 $(eval $(call stage,5_1_grt,4_cts.odb,global_route))
@@ -136,22 +136,7 @@ $(STAGE_DIR)/6_final.gds: $(STAGE_DIR)/6_final.odb $(STAGE_DIR)/klayout.lyt
 	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(STAGE_DIR)/logs/6_gds.log | tail -5
 	! grep -i "error\|warn" $(STAGE_DIR)/logs/6_gds.log
 
-# Hand-off views: GDS, netlist, parasitics, constraints, abstract and timing
-# views at both corners, each corner in a session of its own
-HANDOFF_DIR := $(BUILD_DIR)/handoff
-
-.PHONY: handoff
-handoff: $(STAGE_DIR)/6_final.gds
-	mkdir -p $(HANDOFF_DIR)
-	for corner in slow fast; do \
-	  VIEW_CORNER=$$corner HANDOFF_DIR=$(HANDOFF_DIR) $(OPENROAD) $(FLOW_DIR)/abstract.tcl \
-	    > $(STAGE_DIR)/logs/abstract_$$corner.log 2>&1 || { tail -20 $(STAGE_DIR)/logs/abstract_$$corner.log; exit 1; }; \
-	done
-	cp $(STAGE_DIR)/6_final.gds $(HANDOFF_DIR)/btk.gds
-	cp $(STAGE_DIR)/6_final.v $(HANDOFF_DIR)/btk.v
-	cp $(STAGE_DIR)/6_final.spef $(HANDOFF_DIR)/btk.spef
-	cp $(BTK_ROOT)/constraints/btk_func.sdc $(BTK_ROOT)/constraints/btk_shift.sdc $(HANDOFF_DIR)/
-	ls -l $(HANDOFF_DIR)
+include $(FLOW_DIR)/handoff.mk
 
 # Gate netlist of any stage database, for the own simulations
 $(STAGE_DIR)/%.netlist.v: $(STAGE_DIR)/%.odb $(FLOW_DIR)/write_netlist.tcl
@@ -201,3 +186,8 @@ ci-place:
 
 clean-flow:
 	rm -rf $(STAGE_DIR) $(ORFS_DIR) $(VIEWS_DIR)
+
+# Any OpenROAD script in the flow's environment, for studies on a database
+.PHONY: run-tcl
+run-tcl:
+	$(OPENROAD) $(SCRIPT)

@@ -5,7 +5,7 @@
 source $::env(FLOW_DIR)/load.tcl
 read_db $::env(STAGE_DIR)/3_3_place_resize.odb
 read_sdc $::env(BTK_ROOT)/constraints/btk_func.sdc
-source $::env(PLATFORM_DIR)/setRC.tcl
+set_wire_parasitics
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 

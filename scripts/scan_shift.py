@@ -30,12 +30,16 @@ SHIFT_PERIOD_NS = 40.0
 SHIFT_CFG_PHASE_NS = 33.0
 FLUSH_BITS = 128
 SIM_TIMEOUT_S = 900
+SRAMS = 7
+SELECT_PINS = ("csb0", "csb1")
+SELECTS_FILE = "sram_selects.vh"
 
 FLOP = re.compile(r"__s?e?df\w*_\d+$")
 BUFFER = re.compile(r"__(buf|bufbuf|clkbuf|clkdlybuf4s\d+|dlygate4sd\d|dlymetal6s\ds|lpflow_clkbufkapwr)_\d+$")
 INVERTER = re.compile(r"__(inv|clkinv|clkinvlp|bufinv|lpflow_clkinvkapwr)_\d+$")
 CLOCK_GATE = re.compile(r"__s?dlclkp_\d+$")
 
+SRAM_INSTANCE = re.compile(r"^[ \t]*sky130_sram_\w+[ \t]+(\\\S+|[A-Za-z_][\w$]*)[ \t]*\(", re.M)
 TOKEN = re.compile(r"\\(\S+)|([A-Za-z_][\w$]*)|(\d*'[bBhH][0-9a-fA-FxXzZ_]+)|(\d+)|(\S)")
 
 
@@ -350,6 +354,28 @@ def sram_models(build):
     return paths
 
 
+def sram_instances(netlist_path):
+    """Names of the SRAM instances of a netlist, in order."""
+    with open(netlist_path, errors="replace") as handle:
+        names = sorted(match.group(1).lstrip("\\") for match in SRAM_INSTANCE.finditer(handle.read()))
+    if len(names) != SRAMS:
+        raise CannotRun(f"{netlist_path}: {len(names)} SRAM instances, {SRAMS} expected")
+    return names
+
+
+def write_selects(folder, names):
+    """Testbench lines that gather every SRAM chip select of the netlist, in
+    the order of sram_instances and SELECT_PINS."""
+    pins = [f"dut.\\{name} .{pin}" for name in names for pin in SELECT_PINS]
+    text = "// Written by scripts/scan_shift.py for one netlist.\n" \
+           f"wire [{len(pins) - 1}:0] sram_select_n = {{\n  " + ",\n  ".join(pins) + "\n};\n"
+    path = os.path.join(folder, SELECTS_FILE)
+    with open(path + ".new", "w") as handle:
+        handle.write(text)
+    os.replace(path + ".new", path)
+    return path
+
+
 def compile_netlist(netlist_path, build):
     """The simulation of a netlist, compiled once for both gate-level runs."""
     if not os.path.exists(netlist_path):
@@ -363,14 +389,16 @@ def compile_netlist(netlist_path, build):
     with open(os.path.join(folder, "compile.lock"), "w") as lock:
         fcntl.flock(lock, fcntl.LOCK_EX)
         models = sram_models(build)
+        selects = write_selects(folder, sram_instances(netlist_path))
         sources = [TESTBENCH] + CELL_MODELS + models + [netlist_path]
-        signature = digest(sources + [__file__])
+        signature = digest(sources + [selects, __file__])
         stamp = os.path.join(folder, "compile.sha")
         if os.path.exists(program) and os.path.exists(stamp):
             with open(stamp) as handle:
                 if handle.read() == signature:
                     return program
-        command = ["iverilog", "-g2012", "-DFUNCTIONAL", "-DUNIT_DELAY=#1", "-s", "gate_tb", "-o", program] + sources
+        command = ["iverilog", "-g2012", "-DFUNCTIONAL", "-DUNIT_DELAY=#1", "-I", folder, "-s", "gate_tb",
+                   "-o", program] + sources
         started = time.time()
         with open(os.path.join(folder, "compile.log"), "w") as log:
             try:
@@ -424,7 +452,8 @@ def simulate(program, folder, plusargs):
 # =============================================================================
 
 def flush(program, folder, chains, seed):
-    """Observed scan_out bits of each chain for one pseudo-random pattern."""
+    """Observed scan_out bits of each chain for one pseudo-random pattern, and
+    the clk_trk sample lines of the shift."""
     longest = max([len(flops) for flops, _, fault in chains if fault is None] or [0])
     words = longest + FLUSH_BITS
     generator = random.Random(seed)
@@ -456,7 +485,7 @@ def flush(program, folder, chains, seed):
         if "".join(inputs[:words]) != expected:
             raise CannotRun(f"chain {index}: the testbench did not apply the pattern")
         observed.append(("".join(bits[:words]), expected))
-    return observed
+    return observed, samples["trk"][:words]
 
 
 def judge(length, parity, observed, expected):
@@ -476,6 +505,32 @@ def judge(length, parity, observed, expected):
         if observed[delay:] == expected[:len(observed) - delay]:
             return False, detail + f", scan_out follows scan_in after {delay} cycles"
     return False, detail
+
+
+def judge_selects(names, lines):
+    """One result per SRAM: both chip selects at 1 ahead of every clk_trk
+    edge of the shift, or where they were not."""
+    if not lines:
+        raise CannotRun("no clk_trk samples of the shift")
+    width = len(names) * len(SELECT_PINS)
+    for line in lines:
+        if len(line) < 8 or len(line[7]) != width:
+            raise CannotRun(f"clk_trk sample without {width} chip selects: {' '.join(line)}")
+    results = []
+    for position, name in enumerate(names):
+        faults = []
+        for offset, pin in enumerate(SELECT_PINS):
+            column = position * len(SELECT_PINS) + offset
+            wrong = [line for line in lines if line[7][column] != "1"]
+            if wrong:
+                values = "/".join(sorted(set(line[7][column] for line in wrong)))
+                faults.append(f"{pin} {values} at {len(wrong)} of {len(lines)} edges from {float(wrong[0][1]):.1f} ns")
+        if faults:
+            results.append((False, f"{name} selects in shift: " + ", ".join(faults)))
+        else:
+            results.append((True, f"{name} selects in shift: {' and '.join(SELECT_PINS)} at 1 on {len(lines)} "
+                                  f"clk_trk edges"))
+    return results
 
 
 def main():
@@ -510,7 +565,10 @@ def main():
         # Flush through every chain at once
         program = compile_netlist(arguments.netlist, arguments.build)
         folder = os.path.join(arguments.build, os.path.splitext(os.path.basename(arguments.netlist))[0], "scan")
-        observed = flush(program, folder, chains, arguments.seed)
+        observed, lines = flush(program, folder, chains, arguments.seed)
+
+        # Chip selects through the shift
+        selects = judge_selects(sram_instances(arguments.netlist), lines)
     except (CannotRun, OSError) as error:
         print(f"FAIL  scan shift could not run: {error}")
         return 1
@@ -534,6 +592,10 @@ def main():
             continue
         passed, detail = judge(len(chain), parity, *observed[index])
         print(f"{'PASS' if passed else 'FAIL'}  {label}: {len(chain)} flops on {CHAIN_CLOCKS[index]}, {detail}")
+        failures += not passed
+
+    for passed, detail in selects:
+        print(f"{'PASS' if passed else 'FAIL'}  {detail}")
         failures += not passed
     return 1 if failures else 0
 

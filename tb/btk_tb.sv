@@ -39,6 +39,7 @@ module btk_tb;
   localparam logic [7:0] ACCESS_WRITE = 8'h01;
   localparam logic [7:0] ACCESS_CONCURRENT = 8'h02;
   localparam logic [7:0] ACCESS_NOWAIT = 8'h04;
+  localparam logic [7:0] ACCESS_UNCHECKED = 8'h20;
   localparam logic [7:0] ACCESS_IN_RESET = 8'h40;
 
   localparam logic [7:0] RESET_TRK = 8'h01;
@@ -76,6 +77,7 @@ module btk_tb;
   logic        cfg_ack;
   logic [31:0] cfg_rdata;
   logic [7:0]  scan_out;
+  logic        scan_en = 1'b0;
   logic        test_mode = 1'b0;
 
   btk dut (
@@ -100,7 +102,7 @@ module btk_tb;
     .cfg_wdata    (cfg_wdata),
     .cfg_ack      (cfg_ack),
     .cfg_rdata    (cfg_rdata),
-    .scan_en      (1'b0),
+    .scan_en      (scan_en),
     .test_mode    (test_mode),
     .scan_in      (8'h00),
     .scan_out     (scan_out)
@@ -115,6 +117,7 @@ module btk_tb;
   int     set_cycles;
   int     stream_errors;
   int     host_errors;
+  logic   scan_hold = 1'b0;
 
   btk_tb_stream u_stream (
     .clock          (clk_trk),
@@ -145,6 +148,7 @@ module btk_tb;
     .cfg_wdata      (cfg_wdata),
     .cfg_ack        (cfg_ack),
     .cfg_rdata      (cfg_rdata),
+    .hold           (scan_hold),
     .errors         (host_errors)
   );
 
@@ -157,6 +161,7 @@ module btk_tb;
   real          cfg_period = 40.0;
   real          cfg_phase = 3.0;
   longint       watchdog = 100000;
+  int           scan_cycles = 1000;
   int           passes;
   int           errors = 0;
   int           pushed = 0;
@@ -186,6 +191,8 @@ module btk_tb;
     if (!$value$plusargs("period_ns=%f", trk_period))
       trk_period = 12.0;
     verbose = $test$plusargs("verbose");
+    if (!$value$plusargs("scan=%d", scan_cycles))
+      scan_cycles = 1000;
     folder = {"tests/cases/", test, "/"};
     for (int index = 0; index < MAX_OPS; index++)
       ops[index] = '0;
@@ -397,7 +404,8 @@ module btk_tb;
     // test_mode, where the synchronizers pass the pin through.
     acts = test_mode ? 1 : RESET_ACTS;
     release_edges = test_mode ? 1 : RESET_RELEASE;
-    if (!checks_on || (!rst_trk_n && trk_low_edges < acts) || (rst_trk_n && trk_high_edges == release_edges - 1)) begin
+    if (scan_hold || !checks_on || (!rst_trk_n && trk_low_edges < acts)
+        || (rst_trk_n && trk_high_edges == release_edges - 1)) begin
     end else if (!rst_trk_n || trk_high_edges < release_edges - 1) begin
       if (smp_ready)
         fail("smp_ready high in reset");
@@ -530,6 +538,62 @@ module btk_tb;
     wait_host();
   endtask
 
+  // ---------------------------------------------------------------------------
+  // Scan shift burst
+  // ---------------------------------------------------------------------------
+  localparam int SCAN_RESET_TRK = 20;
+  localparam int SCAN_RESET_CFG = 6;
+  localparam int SCAN_RESET_LEAD = 2;
+
+  task automatic cal_reads(input logic check);
+    logic [127:0] op;
+    for (int element = 0; element < ELEMENTS; element++) begin
+      op = '0;
+      op[127:120] = OP_REGISTER;
+      op[119:112] = check ? 8'h00 : ACCESS_UNCHECKED;
+      op[107:96] = 12'h100 + 12'(element);
+      op[63:32] = 32'hFFFF_FFFF;
+      op[31:0] = u_host.read_data[12'h100 + element];
+      u_host.push(op);
+      pushed = pushed + 1;
+    end
+    wait_host();
+  endtask
+
+  // Entering test_mode starts a burst of scan_cycles with scan_en high (+scan=0
+  // skips it). On a netlist the shift flushes every chain with the zeros on
+  // scan_in, so scan_cycles must cover the longest chain. Both resets fall
+  // before scan_en does, so that the first capture edge also resets the
+  // scrambled state. The ports carry no function until the resets end, and
+  // are not judged.
+  task automatic scan_burst();
+    cal_reads(1'b0);
+    while (reset_state != RESET_IDLE)
+      @(negedge clk_trk);
+    scan_hold = 1'b1;
+    scan_en = 1'b1;
+    wait_trk(scan_cycles);
+
+    rst_trk_n = 1'b0;
+    rst_cfg_n = 1'b0;
+    trk_resets = trk_resets + 1;
+    wait_trk(SCAN_RESET_LEAD);
+    scan_en = 1'b0;
+
+    reset_trk_cycles = SCAN_RESET_TRK;
+    reset_cfg_cycles = SCAN_RESET_CFG;
+    held_trk_edges = 0;
+    held_cfg_edges = 0;
+    reset_state = RESET_ASSERTED;
+    while (reset_state != RESET_IDLE)
+      @(negedge clk_trk);
+    scan_hold = 1'b0;
+
+    cal_reads(1'b1);
+    $display("scan burst: %0d clk_trk cycles with scan_en high, %0d calibration words read back", scan_cycles,
+             ELEMENTS);
+  endtask
+
   task automatic drain();
     int waited;
     wait_stream();
@@ -625,6 +689,8 @@ module btk_tb;
           wait_stream();
           wait_host();
           test_mode = op[0];
+          if (op[0] && scan_cycles > 0)
+            scan_burst();
         end
         OP_END: begin
           finish_run();

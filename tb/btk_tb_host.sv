@@ -14,6 +14,7 @@ module btk_tb_host (
   output logic [31:0] cfg_wdata,
   input  logic        cfg_ack,
   input  logic [31:0] cfg_rdata,
+  input  logic        hold,
   output int          errors
 );
   timeunit 1ns;
@@ -56,6 +57,7 @@ module btk_tb_host (
 
   int           requests = 0;
   int           finished = 0;
+  logic [31:0]  read_data [0:4095];
 
   initial begin
     errors = 0;
@@ -123,6 +125,8 @@ module btk_tb_host (
     mask = job[63:32];
     value = cfg_rdata & mask;
     reads = reads + 1;
+    if ((job[119:112] & ACCESS_WRITE) == 0)
+      read_data[job[107:96]] = cfg_rdata;
     if ((job[119:112] & ACCESS_UNCHECKED) != 0)
       return;
     if ((job[119:112] & ACCESS_WRITE) != 0) begin
@@ -172,7 +176,13 @@ module btk_tb_host (
     previous_trk_n = rst_trk_n;
     previous_cfg_n = rst_cfg_n;
 
-    if (!rst_cfg_n) begin
+    // The testbench holds the port idle and unjudged through a scan burst.
+    if (hold) begin
+      if (state != HOST_IDLE)
+        fail($sformatf("access %03x in flight at a scan burst", job[107:96]));
+      state = HOST_IDLE;
+      drive_idle();
+    end else if (!rst_cfg_n) begin
       // A request in flight is dropped, except one raised in reset to test the release.
       if (state != HOST_IDLE && (job[119:112] & ACCESS_IN_RESET) == 0) begin
         if ((job[119:112] & ACCESS_UNCHECKED) == 0)

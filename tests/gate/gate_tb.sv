@@ -70,6 +70,9 @@ module gate_tb;
     .scan_out     (scan_out)
   );
 
+  // Chip selects of every SRAM, gathered by scripts/scan_shift.py
+  `include "sram_selects.vh"
+
   // =========================================================================
   // Settings
   // =========================================================================
@@ -128,13 +131,14 @@ module gate_tb;
 
   // Each line holds the values just ahead of a rising edge, which are the
   // ones that edge captures. Chains 0 to 6 take the next scan bit at the
-  // falling edge of clk_trk and chain 7 at that of clk_cfg.
+  // falling edge of clk_trk and chain 7 at that of clk_cfg. Every SRAM is
+  // clocked from clk_trk, so its selects go on the clk_trk line.
   initial begin
     #0;
     #(trk_period / 2.0);
     forever begin
-      $fdisplay(samples, "trk %0d %.3f %b %b %b %b %b", trk_edges, $realtime, scan_in[6:0], scan_out[6:0],
-                smp_ready, cmd_valid, cmd_boundary);
+      $fdisplay(samples, "trk %0d %.3f %b %b %b %b %b %b", trk_edges, $realtime, scan_in[6:0], scan_out[6:0],
+                smp_ready, cmd_valid, cmd_boundary, sram_select_n);
       clk_trk = 1'b1;
       trk_edges++;
       #(trk_period / 2.0);

@@ -6,7 +6,9 @@
 # Clock tree
 # =============================================================================
 
-export CTS_BUF_LIST       = sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
+export CTS_BUF_LIST         = sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
+export CTS_CLUSTER_SIZE     ?= 30
+export CTS_CLUSTER_DIAMETER ?= 100
 # Setup read 1.1 ns worse on global routes than on the placement estimate,
 # mostly on the engines' long multiplier paths, so repair after the tree aims
 # at a margin.
@@ -37,3 +39,15 @@ export FILL_CELLS = sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd
 
 # SRAM layouts for the GDS
 export ADDITIONAL_GDS = $(foreach name,$(SRAM_NAMES),$(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(name).gds)
+
+# =============================================================================
+# Extraction
+# =============================================================================
+
+# The kit's OpenRCX rules from its Calibre decks: on run F1 the max rules gave
+# the same capacitance and resistance as the sign-off extraction at
+# ss_100C_1v60 within 0.4%, where the platform's rules gave 4% less
+# capacitance, 20% less resistance and setup 0.57 ns better.
+RCX_KIT_RULES       := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
+export RCX_SLOW_RULES = $(RCX_KIT_RULES).max.calibre
+export RCX_FAST_RULES = $(RCX_KIT_RULES).min.calibre

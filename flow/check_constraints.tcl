@@ -42,6 +42,20 @@ proc bounded {direction name} {
   return [string match "*max_delay*" $paths]
 }
 
+# The state banks' port 1 clock pins are tied low, as port 1 is unused
+proc tied_macro_clock {name} {
+  set pin [sdc_get_pins $name]
+  if {![string match sky130_sram_* [get_property [$pin instance] ref_name]]} {
+    return 0
+  }
+  foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+    if {[string match *__conb_* [get_property [$driver instance] ref_name]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 set report $::env(STAGE_DIR)/logs/check_setup_$::env(SIGNOFF_MODE).txt
 check_setup -verbose > $report
 set handle [open $report]
@@ -57,6 +71,7 @@ foreach line $lines {
   if {$name eq ""} continue
   if {[string match "*missing set_input_delay*" $section] && [bounded -from $name]} continue
   if {[string match "*unconstrained endpoint*" $section] && [bounded -to $name]} continue
+  if {[string match "*unclocked*" $section] && [tied_macro_clock $name]} continue
   fail "check_setup in $::env(SIGNOFF_MODE) mode: $section: $name"
 }
 

@@ -1,33 +1,248 @@
 # -----------------------------------------------------------------------------
-# cts.tcl: clock trees, then setup and hold repair
+# cts.tcl: clock trees built from the floorplan, then setup and hold repair
 # -----------------------------------------------------------------------------
 
 source $::env(FLOW_DIR)/load.tcl
+source $::env(FLOW_DIR)/clock_balance.tcl
 read_db $::env(STAGE_DIR)/3_place.odb
 read_sdc $::env(BTK_ROOT)/constraints/btk_func.sdc
-source $::env(PLATFORM_DIR)/setRC.tcl
+set_wire_parasitics
 set_dont_use $::env(DONT_USE_CELLS)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
-# Trees
-repair_clock_inverters
-clock_tree_synthesis -sink_clustering_enable -repair_clock_nets \
-  -buf_list $::env(CTS_BUF_LIST)
-global_connect
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set trunk_cell sky130_fd_sc_hd__clkbuf_16
 
-# Constraints on the built tree, and its branches matched
-source $::env(FLOW_DIR)/constraints.tcl
-source $::env(FLOW_DIR)/clock_balance.tcl
+proc microns {value} {
+  return [expr {$value / double($::dbu)}]
+}
+
+proc centroid {iterms} {
+  set x 0.0
+  set y 0.0
+  foreach iterm $iterms {
+    lassign [[$iterm getInst] getLocation] ix iy
+    set x [expr {$x + $ix}]
+    set y [expr {$y + $iy}]
+  }
+  set count [llength $iterms]
+  return [list [microns [expr {$x / $count}]] [microns [expr {$y / $count}]]]
+}
+
+# =============================================================================
+# Floorplan
+# =============================================================================
+
+# The lane banks form the north row, the state banks and the calibration
+# table the south row. The north strip lies above the north row, the central
+# strip between the rows.
+set north_row_bottom 1e9
+set north_row_top    0
+set south_row_top    0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  if {[string match u_lane* [$inst getName]]} {
+    set north_row_bottom [expr {min($north_row_bottom, [microns [$box yMin]])}]
+    set north_row_top    [expr {max($north_row_top, [microns [$box yMax]])}]
+  } else {
+    set south_row_top [expr {max($south_row_top, [microns [$box yMax]])}]
+  }
+}
+set core_top      [microns [[$block getCoreArea] yMax]]
+set north_strip_y [expr {($north_row_top + $core_top) / 2}]
+set central_y     [expr {($south_row_top + $north_row_bottom) / 2}]
+
+set clock_pin [[$block findBTerm clk_trk] getBBox]
+set root_x [microns [expr {([$clock_pin xMin] + [$clock_pin xMax]) / 2}]]
+puts [format "Clock floorplan: north strip at y %.1f, central strip at y %.1f, root at x %.1f" \
+  $north_strip_y $central_y $root_x]
+
+# =============================================================================
+# Clock gates beside their registers
+# =============================================================================
+
+# Each gate goes to the centroid of the registers it drives, so its subtree
+# starts where its sinks are; the legalizer finds the nearest free site.
+set gated_nets {}
+foreach inst [$block getInsts] {
+  if {![is_clock_gate $inst]} continue
+  set net [[output_iterm $inst] getNet]
+  set registers {}
+  foreach sink [clock_sinks $net] {
+    if {[is_register [$sink getInst]]} {
+      lappend registers $sink
+    }
+  }
+  lassign [centroid $registers] x y
+  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $inst setPlacementStatus PLACED
+  lappend gated_nets [$net getName]
+  puts [format "Clock gate %-32s %4d registers, at %.1f %.1f" [$inst getName] [llength $registers] $x $y]
+}
+detailed_placement
+
+# =============================================================================
+# Register taps
+# =============================================================================
+
+# The ungated clk_trk registers hang on two taps, one for the north strip
+# (the sample capture) and one for the central strip (register file, port
+# and reset synchronizer), each at its registers' centroid.
+set clock_net [$block findNet clk_trk]
+set north_registers {}
+set central_registers {}
+foreach iterm [$clock_net getITerms] {
+  set inst [$iterm getInst]
+  if {![is_register $inst] || [[$iterm getMTerm] getName] ne "CLK"} continue
+  lassign [$inst getLocation] x y
+  if {[microns $y] > $north_row_bottom} {
+    lappend north_registers $iterm
+  } else {
+    lappend central_registers $iterm
+  }
+}
+# The tree builder skips a net that a clock buffer already drives, so each
+# tap is a plain buffer until the subtrees are built.
+set tap_nets {}
+set taps {}
+foreach {name registers} [list clk_trk_north_tap $north_registers clk_trk_central_tap $central_registers] {
+  if {[llength $registers] == 0} continue
+  set tap [insert_clock_buffer sky130_fd_sc_hd__buf_16 $registers [centroid $registers] $name]
+  lappend taps $tap
+  lappend tap_nets [[[output_iterm $tap] getNet] getName]
+  puts [format "Register tap %-20s %4d registers" $name [llength $registers]]
+}
+
+# =============================================================================
+# Subtrees
+# =============================================================================
+
+# The tree builder builds only below the taps, the clock gates and clk_cfg.
+# The trunk above them is laid out by hand below, because the builder's own
+# top level put its root at the die's centre, 730 um from the clock pin, and
+# matched the gated branches with chains of delay buffers.
+repair_clock_inverters
+clock_tree_synthesis -clk_nets [concat $tap_nets $gated_nets clk_cfg] \
+  -sink_clustering_enable -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
+  -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
+  -buf_list $::env(CTS_BUF_LIST) -root_buf $trunk_cell
+foreach tap $taps {
+  $tap swapMaster [[ord::get_db] findMaster $trunk_cell]
+}
+
+# The builder leaves each gate where it found it, up to 300 um from the
+# roots of its subtree, and the gate's output slew reached 0.9 ns at the slow
+# corner. Each gate moves to the centroid of the buffers it now drives.
+foreach inst [$block getInsts] {
+  if {![is_clock_gate $inst]} continue
+  set loads {}
+  foreach iterm [[[output_iterm $inst] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  lassign [centroid $loads] x y
+  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+}
 detailed_placement
 global_connect
+
+# =============================================================================
+# Trunk
+# =============================================================================
+
+# The root stands beside the clock pin at the north middle. One branch runs
+# along the north strip to the lane gates and the north tap, one down the
+# channel between the middle lane banks to the central strip, where it feeds
+# the extractor, formatter and engine gates, the central tap and the
+# calibration table's clock pins. Branch buffers stand at the middle of the
+# sinks they drive.
+set entries {}
+foreach iterm [$clock_net getITerms] {
+  if {[$iterm isInputSignal]} {
+    lappend entries $iterm
+  }
+}
+set north_entries {}
+set central_entries {}
+foreach iterm $entries {
+  lassign [[$iterm getInst] getLocation] x y
+  if {[microns $y] > $north_row_bottom} {
+    lappend north_entries $iterm
+  } else {
+    lappend central_entries $iterm
+  }
+}
+
+proc split_by_x {iterms middle} {
+  set west {}
+  set east {}
+  foreach iterm $iterms {
+    lassign [[$iterm getInst] getLocation] x y
+    if {[microns $x] < $middle} {
+      lappend west $iterm
+    } else {
+      lappend east $iterm
+    }
+  }
+  return [list $west $east]
+}
+
+set trunk_buffers {clk_trk_root clk_trk_north clk_trk_central}
+insert_clock_buffer $trunk_cell $entries [list $root_x [expr {$core_top - 5}]] clk_trk_root
+insert_clock_buffer $trunk_cell $north_entries [list $root_x $north_strip_y] clk_trk_north
+insert_clock_buffer $trunk_cell $central_entries [list $root_x $central_y] clk_trk_central
+
+# Each branch splits into a west and an east half where it has sinks on
+# both sides
+foreach branch {north central} {
+  lassign [split_by_x [set ${branch}_entries] $root_x] west east
+  set y [set ${branch}_[expr {$branch eq "north" ? "strip_y" : "y"}]]
+  foreach side {west east} {
+    set side_entries [set $side]
+    if {[llength $side_entries] < 2} continue
+    lassign [centroid $side_entries] x
+    set name "clk_trk_${branch}_${side}"
+    insert_clock_buffer $trunk_cell $side_entries [list [expr {($x + $root_x) / 2}] $y] $name
+    lappend trunk_buffers $name
+  }
+}
+detailed_placement
+global_connect
+
+# =============================================================================
+# Entry latencies
+# =============================================================================
+
+# Constraints on the built tree
+source $::env(FLOW_DIR)/constraints.tcl
+
+set sinks [entry_sinks [clock_trunk_entries]]
+set followers [concat [gated_macro_pins] [port_register_pins]]
+puts "Trunk entries: [dict size $sinks], macro and port register pins: [llength $followers]"
+estimate_parasitics -placement
+set target [latest_entry $sinks]
+for {set round 0} {$round < 12} {incr round} {
+  estimate_parasitics -placement
+  if {[balance_round $sinks clock_delay_cts $target $followers] == 0} break
+}
+estimate_parasitics -placement
+report_entries $sinks
+detailed_placement
+global_connect
+report_clock_skew
 
 estimate_parasitics -placement
 puts "Tree before repair"
 report_stage
 
+# =============================================================================
 # Setup and hold
-estimate_parasitics -placement
+# =============================================================================
+
 repair_timing -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) \
   -repair_tns 100 -verbose
 detailed_placement
@@ -37,6 +252,7 @@ global_connect
 estimate_parasitics -placement
 puts "Tree after repair"
 report_stage
+report_clock_skew
 report_checks -path_delay max -group_path_count 5 -format end
 report_checks -path_delay min -group_path_count 5 -format end
 

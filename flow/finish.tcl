@@ -3,7 +3,7 @@
 # -----------------------------------------------------------------------------
 
 source $::env(FLOW_DIR)/load.tcl
-read_db $::env(STAGE_DIR)/5_2_route.odb
+read_db $::env(STAGE_DIR)/5_3_eco.odb
 source $::env(FLOW_DIR)/constraints.tcl
 
 # Decap first, then plain fill, in every free site
@@ -70,11 +70,11 @@ foreach lib [[ord::get_db] getLibs] {
 write_verilog $::env(STAGE_DIR)/6_final.v -remove_cells $physical_only
 write_sdc -no_timestamp $::env(STAGE_DIR)/6_final.sdc
 
-# Parasitics and final timing at the slow corner
+# Parasitics and final timing at the slow corner, with the kit's rules
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+extract_parasitics -ext_model_file $::env(RCX_SLOW_RULES)
 write_spef $::env(STAGE_DIR)/6_final.spef
-read_spef $::env(STAGE_DIR)/6_final.spef
+read_spef -corner slow $::env(STAGE_DIR)/6_final.spef
 report_clock_skew
 report_stage
 report_checks -path_delay max -group_path_count 5 -format end

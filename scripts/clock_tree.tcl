@@ -9,6 +9,10 @@
 set register_skew_limit 0.300
 set macro_offset_limit  0.500
 
+# Macro clock pins that serve an access (specification, section 8.1); the
+# state banks' port 1 clocks are tied low
+set macro_clock_pins {clk_trk 12 clk_cfg 0}
+
 # One corner per session, because with several corners loaded OpenSTA mixes
 # the clock latencies of the corners.
 set corner $::env(CLOCK_CORNER)
@@ -68,6 +72,20 @@ proc rise_arrival {pin clock} {
   return [expr {([dict get $found min] + [dict get $found max]) / 2.0}]
 }
 
+# A pin whose net a tie cell drives
+proc tied_low {pin} {
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net eq ""} {
+    return 1
+  }
+  foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+    if {[string match *__conb_* [get_property [$driver instance] ref_name]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc check {passed label detail} {
   global failures
   puts [format "%-4s  %s: %s" [expr {$passed ? "pass" : "FAIL"}] $label $detail]
@@ -91,8 +109,13 @@ foreach clock {clk_trk clk_cfg} {
   set macros {}
   set ideal {}
   set unreached {}
+  set tied {}
   foreach pin [all_registers -clock $clock -clock_pins -edge_triggered] {
     set name [get_full_name $pin]
+    if {[string match sky130_sram_* [get_property [$pin instance] ref_name]] && [tied_low $pin]} {
+      lappend tied $name
+      continue
+    }
     set arrival [rise_arrival $pin $clock]
     if {$arrival eq "ideal"} {
       lappend ideal $name
@@ -106,7 +129,10 @@ foreach clock {clk_trk clk_cfg} {
   }
 
   puts ""
-  puts [format "%s  %d register clock pins, %d macro clock pins" $clock [dict size $registers] [dict size $macros]]
+  puts [format "%s  %d register clock pins, %d macro clock pins, %d tied low" $clock [dict size $registers] \
+    [dict size $macros] [llength $tied]]
+  check [expr {[dict size $macros] == [dict get $macro_clock_pins $clock]}] "$clock macro clock pins" \
+    [format "%d clocked, %d expected" [dict size $macros] [dict get $macro_clock_pins $clock]]
   check [expr {[llength $ideal] + [llength $unreached] == 0}] "$clock arrivals propagated" \
     [string trim [format "%d ideal, %d without a rising path %s" [llength $ideal] [llength $unreached] \
        [lrange [concat $ideal $unreached] 0 2]]]

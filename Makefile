@@ -47,8 +47,11 @@ test: model-test function select-check select-check-bad ci-place early-check ci-
 # Sign-off
 # =============================================================================
 
-signoff:
-	signoff run $(CONFIG)
+# Both revisions, rebuilt where their sources changed; Revision B is signed
+# off even when the base is not
+signoff: $(STAGE_DIR)/6_final.gds $(REVB_DIR)/revb_final.gds $(REVB_DIR)/revb_frozen.toml
+	status=0; signoff run $(CONFIG) || status=1; \
+	signoff run $(REVB_CONFIG) || status=1; exit $$status
 
 # =============================================================================
 # Pictures

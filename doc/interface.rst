@@ -406,7 +406,7 @@ its reset values at the third or fourth rising edge of the domain's clock after 
 again from the third or fourth edge after the pin rises. Each reset must stay low for the minimum
 length below. The length of ``rst_trk_n`` lets the clk_cfg side see the answer level that the clk_trk
 reset holds high before the pin rises again, so a request raised after the reset is never answered
-without effect (specification, section 9.3).
+without effect (specification, section 9.4).
 
 .. table:: Reset minimum lengths
 

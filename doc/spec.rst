@@ -638,7 +638,42 @@ high while its domain is in reset, because the reset is synchronous.
 The register file, the sample front end and the calibration table are on ungated clk_trk, so a
 register write to the calibration table is never lost to a stopped clock.
 
-9.3 Resets
+9.3 Clock tree
+--------------
+
+The clk_trk tree is laid out from the floorplan. Its root buffer stands beside the clock pin at the
+north middle and drives two branches. The north branch runs along the north strip to the four lane
+gates and to a tap for the sample capture registers. The central branch runs down the channel
+between lane banks 1 and 2 to the central strip, where it drives the extractor, formatter and engine
+gates, a tap for the register file, register port and reset synchronizer, and both clock pins of the
+calibration table. Each branch splits into a west and an east buffer where it has sinks on both sides.
+Every trunk buffer is a ``clkbuf_16``. Each clock gate stands at the centroid of the buffers it
+drives, and the tree builder makes the subtree below each gate and each tap with clusters of at most
+30 sinks within 100 um.
+
+The table below gives the levels from the pin to a register, with the delay of each at the slow corner
+as built.
+
+.. table:: clk_trk levels
+
+   =====================================  ==========================  ===========================
+   Level                                  Cells                       Delay at ss_100C_1v60
+   =====================================  ==========================  ===========================
+   root, branch and side buffers          3 ``clkbuf_16``             INSERT_TRUNK
+   entry delay cells                      0 to 3 delay cells          up to the latest entry
+   clock gate or tap                      ``sdlclkp_4`` or            INSERT_GATE
+                                          ``clkbuf_16``
+   subtree                                4 to 6 buffers              INSERT_SUBTREE
+   =====================================  ==========================  ===========================
+
+The expected insertion delay is the sum of the levels on the latest entry, which the others are
+brought to with delay cells. Every entry, every macro clock pin and every port register is brought to
+within 0.06 ns of the latest entry's mean arrival, first on the placement estimate and again on the
+global routes. The expected register insertion delay is INSERT_SLOW at the slow corner and INSERT_FAST
+at the fast corner, and ``make clock-tree`` checks the routed block's mean against it with a margin of
+15%. The top balances against these figures.
+
+9.4 Resets
 ----------
 
 ``rst_trk_n`` and ``rst_cfg_n`` are active low and asynchronous at the pins. Each passes through its own
@@ -754,13 +789,14 @@ port budget is the period less the stated external delay and the uncertainty.
    register to register, clk_trk      12.0 ns                               about 10.3 ns
    sample input pin to capture flop   4.2 ns input delay (Revision B 5.4)   7.44 ns (6.24 ns)
    command flop to pin                4.8 ns output delay (Revision B 6.6)  6.84 ns (5.04 ns)
-   ``smp_ready`` flop to pin          4.8 ns output delay                   6.84 ns
+   ``smp_ready`` flop to pin          4.8 ns output delay (Revision B 6.6)  6.84 ns (5.04 ns)
    register port in and out, clk_cfg  16 ns on 40 ns                        23.64 ns
    macro read data to capture flop    data about 6.5 ns after the edge      about 5 ns
    =================================  ====================================  =====================
 
 No output budget is stated for ``smp_ready``, so it carries the tighter of the two clk_trk output
-budgets. A full adder takes about 1.2 ns at the slow corner, so no stage holds more than about eight
+budgets, which is the command budget in both revisions. These budgets apply in function mode. In shift
+mode every port keeps 16 ns of its 40 ns period in both revisions. A full adder takes about 1.2 ns at the slow corner, so no stage holds more than about eight
 adder delays. The lane multiplications (8 by 16 bits) take one stage and the complex add a second, the
 engine multipliers (18 by 18 bits) take two stages, and adders are synthesized as parallel-prefix
 adders. Every input is captured in a flop at its pin with no logic ahead of it and every output is

@@ -75,7 +75,6 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_SLOW_RULES)
 write_spef $::env(STAGE_DIR)/6_final.spef
 read_spef -corner slow $::env(STAGE_DIR)/6_final.spef
-report_clock_skew
 report_stage
 report_checks -path_delay max -group_path_count 5 -format end
 report_checks -path_delay min -group_path_count 5 -format end

@@ -4,7 +4,7 @@
 
 source $::env(FLOW_DIR)/load.tcl
 source $::env(FLOW_DIR)/clock_balance.tcl
-read_db $::env(STAGE_DIR)/4_cts.odb
+read_db $::env(STAGE_DIR)/5_0_balance.odb
 source $::env(FLOW_DIR)/constraints.tcl
 
 # met1 loses most capacity to pin access and rails, met4 to the straps
@@ -41,66 +41,11 @@ if {$congested > $::env(GRT_OVERFLOW_LIMIT)} {
 estimate_parasitics -global_routing
 puts "Global route before repair"
 report_stage
-report_clock_skew
 
-# Clock entries matched again on the routes' parasitics, which put the
-# central branch 1.4 ns after the north one on run F2, a round of delay cells
-# at a time with the routes mended in between
+# Clock entries on the routes' parasitics, for the record
 set sinks [entry_sinks [clock_trunk_entries]]
-set followers [concat [gated_macro_pins] [port_register_pins]]
-
-# insert_buffer legalizes each new cell, which stops with a floating point
-# exception until a legalization has run in this session
-detailed_placement
-
-# The incremental router keeps each new cell under the name insert_buffer
-# gave it and loses a renamed one (DRT-0297), so delay cells keep numbered
-# names here. A cell for a macro clock pin stands 10 um outside the macro's
-# nearest edge, since the routing cells along the pin faces have no room.
-proc insert_clock_buffer {cell loads location name} {
-  set iterm [lindex $loads 0]
-  set inst [$iterm getInst]
-  if {[is_macro $inst]} {
-    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-    set pin [$iterm getBBox]
-    set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
-    set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
-    set box [$inst getBBox]
-    set offset [expr {10 * $dbu}]
-    set distances [list [expr {$x - [$box xMin]}] [expr {[$box xMax] - $x}] \
-                        [expr {$y - [$box yMin]}] [expr {[$box yMax] - $y}]]
-    switch [lsearch $distances [tcl::mathfunc::min {*}$distances]] {
-      0 { set x [expr {[$box xMin] - $offset}] }
-      1 { set x [expr {[$box xMax] + $offset}] }
-      2 { set y [expr {[$box yMin] - $offset}] }
-      3 { set y [expr {[$box yMax] + $offset}] }
-    }
-    set location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
-  }
-  insert_buffer -buffer_cell $cell -load_pins [sta_pins $loads] -location $location \
-    -buffer_name $name -net_name "${name}_net"
-}
-
-# Deleting a cell in incremental routing leaves the parasitics inconsistent
-# (EST-0104), so a late delay cell here only gets shorter.
-proc remove_delay_cell {inst} {
-  puts "Clock balance: [$inst getName] stays, late by more than the tolerance"
-}
-
-estimate_parasitics -global_routing
-set target [latest_entry $sinks]
-for {set round 0} {$round < 3} {incr round} {
-  estimate_parasitics -global_routing
-  global_route -start_incremental
-  set changed [balance_round $sinks clock_delay_grt $target $followers]
-  detailed_placement
-  global_route -end_incremental -allow_congestion \
-    -congestion_report_file $::env(STAGE_DIR)/reports/congestion_balance_$round.rpt
-  if {$changed == 0} break
-}
 estimate_parasitics -global_routing
 report_entries $sinks
-report_clock_skew
 
 # Electrical and timing repair on the routes' parasitics
 repair_design -verbose
@@ -124,10 +69,14 @@ check_placement -verbose
 global_connect
 check_antennas -report_file $::env(STAGE_DIR)/reports/grt_antennas.log
 
+write_db $::env(STAGE_DIR)/5_1_grt.odb
+
+# Diodes from the antenna repair leave some nets without global routes
+# (EST-0005), so the closing figures come from routes mended after them.
+global_route -start_incremental
+global_route -end_incremental -allow_congestion
 estimate_parasitics -global_routing
 puts "Global route after repair"
 report_stage
 report_checks -path_delay max -group_path_count 5 -format end
 report_checks -path_delay max -fields {slew capacitance fanout} -digits 3
-
-write_db $::env(STAGE_DIR)/5_1_grt.odb

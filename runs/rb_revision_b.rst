@@ -1,0 +1,216 @@
+.. ---------------------------------------------------------------------------
+.. rb_revision_b.rst: Revision B ECO on the run F1 database
+.. ---------------------------------------------------------------------------
+
+=====================================
+RB: Revision B ECO on the F1 database
+=====================================
+
+This is a development run of ``make revb`` on the routed database of run F1
+(``6_final.odb`` of commit de669fe), with the ECO scripts and constraints as
+now in ``eco/`` and ``constraints/``. It is not the ECO of the final base
+revision: F1 predates the RTL of commit 0b43ac4, and every figure below is of
+the F1 database.
+
+1. Change
+=========
+
+Revision B moves the 22 command pins (``cmd_valid``, ``cmd_boundary``,
+``cmd_element[7:0]``, ``cmd_phase[11:0]``) from the east edge to the middle
+third of the south edge. ``eco/revb_pins.tcl`` finds the south row by query
+(state bank S0, calibration table, state bank S1 from west to east), checks
+that both channels beside the calibration table open into the middle third,
+and copies layer, size and pitch from the base revision's south pins. The
+phase bus is centred on the west channel's mouth and the other ten pins on
+the east one's.
+
+.. code-block:: text
+
+   Channels: west 1412.2 1582.4 um, east 2062.18 2232.38 um
+   South pins: met2, 0.28 1.0 um, pitch 2.76 um
+   Pins with a new neighbour: scan_out[0]
+   Command chains: 68 repeaters and 16 antenna diodes removed
+
+The table below gives the pins before and after.
+
+.. list-table:: Command pins
+   :header-rows: 1
+
+   * - Pins
+     - Base revision
+     - Revision B
+   * - ``cmd_phase[0]`` to ``[11]``
+     - east edge, met3, y 569.35 to 599.57 um
+     - south edge, met2, x 1481.75 to 1512.39 um
+   * - ``cmd_valid``, ``cmd_boundary``, ``cmd_element[0]`` to ``[7]``
+     - east edge, met3, y 542.15 to 566.93 um
+     - south edge, met2, x 2134.49 to 2159.61 um
+
+In the base revision each command flop drove a chain of four or five
+buffers across the chip to a port buffer at the east edge. The ECO keeps the
+first buffer beside each flop and the port buffer, which it moves to the
+first row at the new pin, and removes the repeaters between them with the
+antenna diodes of the nets that they drove. Every other cell and net is held
+by dont_touch while ``repair_design`` buffers the 22 new nets, and every base
+cell is locked while ``detailed_placement`` legalizes the rest.
+
+2. Tool faults met
+==================
+
+``remove_buffers`` under ``global_route -start_incremental`` stopped with
+GRT-0703 (no segment connects to the pin position), because the router
+merges the routes of the nets that a removed buffer joins. The repeaters are
+therefore removed by odb, and the port buffer's input is connected to the
+first buffer's net.
+
+The first antenna repair on the routed ECO crashed in
+``RepairAntennas::setDiodeLoc``. The repair numbers its diodes from the first
+free ``ANTENNA_`` name and does not look again, so the gaps left by the
+removed diodes (``ANTENNA_960`` to ``974`` and ``ANTENNA_1939``) made it
+create a name that was taken and use the null instance. The ECO now gives
+the freed names to the highest-numbered diodes before routing, and the
+repair ran clean.
+
+.. code-block:: text
+
+   [INFO GRT-0012] Found 16 antenna violations.
+   Signal 11 received
+    2# odb::dbInst::getBBox() in /usr/local/bin/openroad.bin
+    3# grt::RepairAntennas::setDiodeLoc(...)
+
+The detailed router keeps the wires that it reads from the database and
+starts from the nets whose wires the ECO destroyed, so its first pass ended
+with 807 violations instead of the 51,293 of the base revision's first
+pass, and three passes cleared them.
+
+3. Results
+==========
+
+``scripts/eco_compare.py`` compared the two databases. The table below gives
+its count of the disturbed cells. Renamed diodes count under the name that
+they now carry, so 16 of the moved diodes and 16 of the added ones stand for
+the 36 diodes that the repair inserted.
+
+.. list-table:: Disturbed cells (eco-compare)
+   :header-rows: 1
+
+   * - Class
+     - Added
+     - Removed
+     - Resized
+     - Moved
+     - Total
+   * - Clock tree
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+   * - Flops
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+   * - Other logic (repeaters, port buffers, diodes)
+     - 31
+     - 68
+     - 11
+     - 54
+     - 164
+   * - Macros
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+   * - Fill, decap and taps (outside the cap)
+     - 230
+     - 200
+     - 84
+     - 0
+     - 514
+
+The 164 disturbed standard cells are 16% of the cap of 1,000. The 11 resized
+cells are first buffers taken from buf_8 to buf_12 by ``repair_design``,
+which also added 11 buf_16 repeaters on the longest nets.
+
+The table below compares the base and Revision B databases. Slack comes
+from one OpenROAD script run on each database with Revision B's constraints
+and the database's own SPEF (the finishing stage's extraction with the
+platform's rules), setup at ss_100C_1v60 and hold at ff_n40C_1v95. It is not
+the sign-off's figure.
+
+.. list-table:: Before and after
+   :header-rows: 1
+
+   * - Figure
+     - Base (F1)
+     - Revision B
+   * - Worst command output setup slack at 6.6 ns (ns)
+     - +0.83 (``cmd_phase[1]``)
+     - +2.24 (``cmd_phase[3]``)
+   * - Worst command output hold slack (ns)
+     - +0.86 (``cmd_phase[2]``)
+     - +0.51 (``cmd_element[6]``)
+   * - Signal wire length (um)
+     - 3,481,897
+     - 3,465,512 (-16,385)
+   * - Nets whose wires were destroyed and routed again
+     -
+     - 77
+   * - Nets rerouted, by the sign-off's frozen check
+     -
+     - 220
+   * - Router violations after the last pass
+     - 0
+     - 0
+   * - Nets with antenna violations after repair
+     - 3
+     - 0
+   * - Stage times at 4 threads (s)
+     -
+     - 51 pins, 1,510 route, 79 fill, 13 GDS
+
+Antenna repair found 16 nets after the first detailed route, 13 of them
+command nets and the base revision's three lane SRAM data nets, inserted 35
+diodes, then one more on the one net left. The final ``check_antennas``
+found none.
+
+4. Sign-off on the development database
+=======================================
+
+``signoff run signoff/btk_revb.toml`` ran on these files with its folders
+pointed at the F1 build by ``-D``. It ended ``SIGNOFF FAIL`` with 24 checks
+passed, among them equiv, structure, crossings, placement, routing, antenna,
+grid, ir, drc (density not checked) and lvs. Its frozen figures were 11 cells
+added, 68 removed, 11 resized and 33 moved (``eco_cells`` = 123, within the
+goal of 1,000), with 220 nets rerouted. The sign-off leaves antenna diodes out
+of these counts. The failures are these:
+
+- frozen: the first exception list also named the 11 first buffers that
+  kept their size and place (``fail listed: 11 frozen.except names that match
+  no change``). The list now holds only base cells whose master or place
+  changed. A second ``make revb`` with that list gave the same database
+  (same disturbed cells, wire length and command slack), and ``--only
+  frozen`` on it passed all 8 items.
+- slack, clocks, electrical: the base revision's open items with the same
+  figures (setup -0.171 ns in engine 0, port register skew 0.595 ns, clock
+  slew 466 ps at tt_025C_1v80), and 2,633 slew and 15 capacitance misses at
+  ss_100C_1v60, against 2,645 and 16 on F1.
+- rtl: ``fail macros: 2 of 403 macro inputs differ from the RTL:
+  u_engine1.u_bank.u_sram/clk1, u_engine0.u_bank.u_sram/clk1``. The RTL has
+  tied the state banks' port 1 clock low since commit 0b43ac4, after F1.
+- gatesim: ``reset_both`` fails on the final netlist from seed 1. The same
+  check of the base configuration on F1's own netlist fails with the same
+  message, so this too comes from the RTL and bench after F1.
+- record: ``runs/signoff.csv`` has no row for ``btk_revb`` yet.
+
+5. Not checked
+==============
+
+The ECO has not run on a base database of the current RTL, so the names of
+the removed repeaters, the diode numbering and every figure above may change
+there. The sign-off's own slack of the command ports was not read out port by
+port. ``revb_finish.tcl`` extracts with the platform's rules as the base
+revision's finishing stage of F1 did.

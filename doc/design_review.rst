@@ -13,8 +13,9 @@ The plan was reviewed before design work against the statement of work alone. Co
 worked through the plan step by step, covering ordinary operation, limits, errors and mode changes,
 and the timing, area, clock and power budgets. Only faults that a failing case could show were kept.
 Findings R1 to R12 come from that review. R13 onwards were found while the specification, the
-reference model and the pipeline timing were written, and were reviewed the same way. B1 and B2 change
-the RTL after freeze, and their failing cases come from the netlist and clock tree of run F1.
+reference model and the pipeline timing were written, and were reviewed the same way. B1 to B10 were
+found on the layout of run F1 and in the plan of Revision B. B1 and B2 change the RTL after freeze,
+and their failing cases come from the netlist and clock tree of run F1.
 
 2 Findings
 ==========
@@ -217,3 +218,59 @@ none, and the test or run that covers it.
      - ``make select-check``: clk1 of both state banks never rises in the run, failing on
        ``tests/cases/select_bad.sv``. The stitched placement's netlist drives both pins from a tie
        cell's low output
+   * - B3
+     - The floorplan derived the core from each netlist's area, so a resynthesis after freeze would
+       move the core by a site or a row, and every macro and pin with it.
+     - minor
+     - The frozen core (3,623.88 x 1,210.40 um) and die are written in the floorplan as numbers, and
+       the derivation is kept in the specification, section 11.1.
+     - run F2: the resynthesized netlist (70,432 cells) placed in the same outline, die area 4,490,139
+       um² within the locked window; ``make floorplan-check``
+   * - B4
+     - The hand-off SDC sourced a helper from the sign-off tool's install path, which chip integration
+       does not have, so it could not be read on its own.
+     - minor
+     - ``make handoff`` writes each mode's SDC per corner with the port delays as numbers, derived from
+       the mode SDC and the block's mean register arrival at that corner. The mode SDC stay as they are.
+     - ``runs/handoff_readback.rst``: port slack of the hand-off SDC against the mode SDC within 0.4 ps,
+       failing on ``tests/cases/handoff_sdc_bad.sdc``
+   * - B5
+     - The central strip (190 um between the macro rows) is the routability limit, while the
+       south-west and south-east corners beside the state banks hold no cells.
+     - minor
+     - Not changed. Run F2 routed globally with one routing cell one track over, in engine 1's part
+       of the central strip. Moving logic into the south corners was not tried, since the engines'
+       operand paths already bind setup and would lengthen.
+     - run F2, global route congestion report (``runs/f2_closure.rst``)
+   * - B6
+     - No target was set for the tree's insertion delay, and the port registers' distance from the
+       mean arrival had to close before Revision B freezes the tree.
+     - serious
+     - The specification, section 9.3, gives the tree's levels and its expected insertion delay per
+       corner, which ``make clock-tree`` checks. Port registers and macro clock pins are balanced to
+       the latest trunk entry in the tree stage and again on the global routes.
+     - run F2: ``make clock-tree`` and the sign-off clocks check (``runs/f2_closure.rst``)
+   * - B7
+     - A buffer at every SRAM pin would not fix the slew misses of run F1, most of which were on short
+       nets with X1 drivers and on nets loaded by antenna diodes, and would add cells to passing nets.
+     - minor
+     - No blanket pin buffers. The slew misses are followed to their causes in ``runs/f2_closure.rst``.
+     - analysis of F1's routed database in ``runs/f2_closure.rst``, section 4
+   * - B8
+     - Revision B moves the command pins to the south edge with an output budget of 6.6 ns. With the
+       tree of run F1 (about 5 ns of insertion at ss) about 4.3 ns remain for clock-to-Q and the route
+       down a channel.
+     - serious
+     - The command pins stand at the mouths of the two channels beside the calibration table, and only
+       the command nets are repaired and rerouted.
+     - ``runs/rb_revision_b.rst``: command port slack at ss on the ECO database; sign-off of Revision B
+   * - B9
+     - ``smp_ready`` has no stated budget and would keep 4.8 ns in Revision B.
+     - minor
+     - ``smp_ready`` takes the command budget of 6.6 ns in Revision B (specification, section 12).
+     - ``make revb-sdc-check``, failing on ``tests/cases/revb_func_bad.sdc``
+   * - B10
+     - A cap on added cells alone would let an ECO move or resize any number of cells.
+     - minor
+     - The cap of 1,000 counts added, removed, resized and moved standard cells together.
+     - ``make eco-compare``, failing on ``tests/cases/eco_bad_cells.txt`` with the cap lowered

@@ -652,26 +652,28 @@ drives, and the tree builder makes the subtree below each gate and each tap with
 30 sinks within 100 um.
 
 The table below gives the levels from the pin to a register, with the delay of each at the slow corner
-as built.
+on the placement estimate of the tree stage of run F2 (late derate included).
 
 .. table:: clk_trk levels
 
    =====================================  ==========================  ===========================
    Level                                  Cells                       Delay at ss_100C_1v60
    =====================================  ==========================  ===========================
-   root, branch and side buffers          3 ``clkbuf_16``             INSERT_TRUNK
+   root, branch and side buffers          3 ``clkbuf_16``             1.3 to 1.6 ns
    entry delay cells                      0 to 3 delay cells          up to the latest entry
-   clock gate or tap                      ``sdlclkp_4`` or            INSERT_GATE
+   clock gate or tap                      ``sdlclkp_4`` or            0.3 to 1.0 ns
                                           ``clkbuf_16``
-   subtree                                4 to 6 buffers              INSERT_SUBTREE
+   subtree                                4 to 6 buffers              1.7 to 2.2 ns
    =====================================  ==========================  ===========================
 
 The expected insertion delay is the sum of the levels on the latest entry, which the others are
 brought to with delay cells. Every entry, every macro clock pin and every port register is brought to
 within 0.06 ns of the latest entry's mean arrival, first on the placement estimate and again on the
-global routes. The expected register insertion delay is INSERT_SLOW at the slow corner and INSERT_FAST
-at the fast corner, and ``make clock-tree`` checks the routed block's mean against it with a margin of
-15%. The top balances against these figures.
+global routes. The levels add up to about 4.8 ns on the placement estimate. Routed wires are longer than the
+estimate, and on the extracted parasitics of run F2 the register mean was 5.77 ns at the slow corner and
+2.23 ns at the fast corner, midway between early and late paths. The expected register insertion delay
+is therefore 5.8 ns at the slow corner and 2.2 ns at the fast corner, and ``make clock-tree`` checks the
+routed block's mean against it with a margin of 15%. The top balances against these figures.
 
 9.4 Resets
 ----------

@@ -161,6 +161,10 @@ proc buffer_at_macro_pin {pin_name name options} {
 # Routed database as read
 # =============================================================================
 
+# Extraction drops the router's patches (the min-area fills of short wires),
+# so the database is written before each extraction. Run F2 lost 1,148 of
+# them on met3 when it was written after.
+write_db $::env(STAGE_DIR)/5_3_eco.odb
 extract_corners
 set figures [report_figures routed]
 set first_figures $figures
@@ -290,6 +294,7 @@ for {set round 1} {$round <= $rounds && $previous > 0} {incr round} {
     error "unrouted nets remain after post-route repair"
   }
 
+  write_db $::env(STAGE_DIR)/5_3_eco.odb
   extract_corners
   set figures [report_figures round$round]
   set count [violator_count $figures]
@@ -309,5 +314,3 @@ puts "Post-route: [expr {[dict get $figures cells] - [dict get $first_figures ce
 report_design_area
 report_checks -path_delay max -group_path_count 5 -format end
 report_checks -path_delay min -group_path_count 5 -format end
-
-write_db $::env(STAGE_DIR)/5_3_eco.odb

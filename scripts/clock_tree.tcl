@@ -13,6 +13,11 @@ set macro_offset_limit  0.500
 # state banks' port 1 clocks are tied low
 set macro_clock_pins {clk_trk 12 clk_cfg 0}
 
+# Expected mean register insertion delay of clk_trk on extracted parasitics
+# (specification, section 9.3), held within 15%
+set expected_insertion {slow 5.8 fast 2.2}
+set insertion_margin   0.15
+
 # One corner per session, because with several corners loaded OpenSTA mixes
 # the clock latencies of the corners.
 set corner $::env(CLOCK_CORNER)
@@ -149,6 +154,11 @@ foreach clock {clk_trk clk_cfg} {
   puts [format "                   max   %7.3f ns  %s" $last $last_pin]
   puts [format "                   mean  %7.3f ns" $mean]
   puts [format "  skew                   %7.3f ns" [expr {$last - $first}]]
+  if {$clock eq "clk_trk" && $parasitics ne "placement estimate"} {
+    set expected [dict get $expected_insertion $corner]
+    check [expr {abs($mean - $expected) <= $insertion_margin * $expected}] "$clock insertion delay" \
+      [format "mean %.3f ns, expected %.3f ns within %.0f%%" $mean $expected [expr {100 * $insertion_margin}]]
+  }
   check [expr {$last - $first <= $register_skew_limit}] "$clock register skew" \
     [format "%.3f ns, limit %.3f ns" [expr {$last - $first}] $register_skew_limit]
 

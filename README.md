@@ -11,69 +11,81 @@ lanes accumulate the element samples against the tile's reference, a CORDIC
 extractor turns the finished sums into magnitude and phase, two Kalman engines
 update the tracks, and a formatter adds each element's calibration offset. The
 block is one flat level in sky130hd at 83.3 MHz with seven OpenRAM SRAMs.
-It is routed to GDS and has had one whole sign-off run, which is open: setup,
-slew, capacitance, port skew, clock slew and three antenna nets are missed, as
-listed below. RTL freeze is declared (section Status).
+It is routed to GDS twice (runs F1 and F2) and is not signed off: the last
+whole sign-off run, on F2, fails on DRC and routing (1,148 met3 min-area
+faults from a database written after extraction) and leaves hold, slew,
+capacitance, clock and antenna items open, as listed below. Revision B, the
+I/O ECO, has scripts and one development run on F1 only. RTL freeze is
+declared (section Status).
 
 ![Layout](runs/layout.png)
 
-The picture shows the routed database of run F1 (`runs/README.md`) before
+The picture shows the routed database of run F2 (`runs/README.md`) before
 fill: four lane banks in the north row, the engine state banks and the
 calibration table in the south row, logic in red and flops in blue. `make picture` draws it.
+`runs/revb_pins.png` shows Revision B's south-edge pins on F1's database.
 
 ## Targets and results
 
 The table below compares the specification's targets with the latest
-measurements. Sign-off figures come from the whole
-`signoff run` on run F1 (flow and frozen RTL of commit de669fe, 14 threads after placement), at
-ss_100C_1v60 with 5% OCV and extracted parasitics unless a corner is named.
-Report excerpts are in `runs/signoff/`.
+measurements. Sign-off figures come from the whole `signoff run --record` on
+run F2 (flow of commit 51121dc with the detailed-route fix of 6ca0f4a, RTL
+with findings B1 and B2 of commit 0b43ac4, 12 to 14 threads after
+placement), at ss_100C_1v60 with 5% OCV and extracted parasitics unless a
+corner is named. Report excerpts are in `runs/signoff/`.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| clk_trk setup | 12.0 ns period, slack at least 0 | -0.171 ns, 7 of 11,056 endpoints, TNS -0.658 ns (engine 0 operand select into multiplier 1) | sign-off slack, F1 |
-| Hold, all corners and modes | slack at least 0 | met, +0.043 ns worst (ff_n40C_1v95) | sign-off slack, F1 |
-| Scan shift at 25 MHz | slack at least 0 | met | sign-off slack, shift mode, F1 |
-| Port registers within the mean clock arrival | 0.5 ns (with macros) | 0.595 ns, 69 of 133 port registers over | sign-off clocks, F1 |
-| Clock pin slew at tt_025C_1v80 | 150 ps | 466 ps at the reset synchronizer, 7 of 5,359 pins | sign-off clocks, F1 |
-| Slew and capacitance | 0.5 ns, Liberty capacitance | 2,645 pins over 0.5 ns (worst an SRAM address pin, 9.6 ns), 16 SRAM output pins over capacitance | sign-off electrical, F1 |
-| Antenna | none | 3 nets into lane SRAM data inputs | sign-off antenna, F1 |
+| clk_trk setup | 12.0 ns period, slack at least 0 | met, +0.287 ns | sign-off slack, F2 |
+| Hold, all corners and modes | slack at least 0 | -0.136 ns at tt_025C_1v80, -0.081 ns at ff_n40C_1v95 (28 endpoints), -0.054 ns at ss, extractor stage-to-stage paths | sign-off slack, F2 |
+| Scan shift at 25 MHz | setup slack at least 0 | setup met; hold as in function mode | sign-off slack, shift mode, F2 |
+| Port registers within the mean clock arrival | 0.5 ns (with macros) | 0.522 ns, 2 of 132 port registers over | sign-off clocks, F2 |
+| Clock pin slew at tt_025C_1v80 | 150 ps | 516 ps, 74 of 5,359 pins behind the extractor's gate | sign-off clocks, F2 |
+| Slew and capacitance | 0.5 ns, Liberty capacitance | 1,303 pins over 0.5 ns (worst an SRAM address pin, 8.5 ns), 9 SRAM output pins over capacitance | sign-off electrical, F2 |
+| Antenna | none | 1 net into a lane SRAM data input | sign-off antenna, F2 |
 | update_cycles | at most 1,264 | 1,050 | bench workload run |
 | set_cycles | at most 80 | 73 | bench workload run |
-| latency_cycles | at most 32 | 26 | bench and `make latency` |
-| RTL line and branch coverage | 90% | 98.6% lines, 97.0% branches | sign-off coverage |
-| Utilization | 46% | 48.07% placed, 49.32% routed (cells and taps with macros, fill and decap left out) | `make utilization`, F1 |
-| Outline | about 3:1 | core 3,623.88 x 1,210.40 um, die 3,644.12 x 1,232.16 um (4,490,139 um2) | F1 |
-| Scan chains | every flop, 7 + 1 chains | 5,359 flops, chains of 747 to 748 and 129, all flushed | `make scan-shift`, F1 netlist |
-| Control outputs after reset | never unknown | known at every edge from the fifth after reset | `make reset-sim`, F1 netlist |
-| Register clock skew (own limit) | 300 ps | 1.39 ns slow, 0.60 ns fast, with the final SPEF; 3 SRAM clock pins 0.54 to 0.71 ns from the register mean | `make clock-tree`, F1 |
-| IR drop | 3% per rail | 0.56% (10.1 mV), fed at both ends of every met5 strap | sign-off ir, F1 |
-| DRC and LVS | clean | 0 DRC violations, LVS matched (SRAMs as the kit's black boxes) | sign-off drc and lvs, F1 |
-| Power (workload run) | | 105.3 mW, 55.9 mW of it in the SRAMs | sign-off power, F1 |
+| latency_cycles | at most 32 | 26 | bench and `make latency`, F2 commit |
+| RTL line and branch coverage | 90% | 98.9% lines, 97.3% branches | sign-off coverage, commit a8e0e08 |
+| Utilization | 46% | 49.71% routed (cells and taps with macros, fill and decap left out) | `make utilization`, F2 |
+| Outline | frozen, die 4,467,700 to 4,512,600 um2 | core 3,623.88 x 1,210.40 um, die 3,644.12 x 1,232.16 um (4,490,139 um2) | F2, sign-off goals |
+| Scan chains | every flop, 7 + 1 chains, no SRAM access in shift | 5,359 flops, chains of 747 to 748 and 129, all flushed; every SRAM select at 1 | `make scan-shift`, F2 netlist |
+| Control outputs after reset | never unknown | known at every edge from the fifth after reset | `make reset-sim`, F2 netlist |
+| clk_trk insertion delay | 5.8 ns ss, 2.2 ns ff, within 15% (specification, section 9.3) | 5.77 ns ss, 2.23 ns ff (register mean) | `make clock-tree`, F2 |
+| Register clock skew (own limit) | 300 ps | 1.36 ns ss, 0.81 ns ff with the final SPEF; 7 of 12 macro clock pins over 0.5 ns from the register mean | `make clock-tree`, F2 |
+| IR drop | 3% per rail | passed, fed at both ends of every met5 strap | sign-off ir, F2 |
+| DRC and LVS | clean | 1,148 m3.6 min-area faults; LVS matched (SRAMs as the kit's black boxes) | sign-off drc and lvs, F2 |
+| Power (workload run) | | 100.4 mW | sign-off power, F2 |
+| Revision B disturbed cells | at most 1,000, no flop added, tree unchanged | 164, on F1's database only | `make eco-compare`, `runs/rb_revision_b.rst` |
 
 ## Status
 
-RTL freeze is declared at commit d11d08d. After it, an RTL change needs a
-reason from a report, a review or a failing test. The frozen netlist has
-70,706 cells by Yosys's count with 416,622 um2 of standard-cell area (1,939,262 um2 with the
-seven macros); at 46% utilization and about 3:1 it gives the core and die
-above.
+RTL freeze is declared at commit d11d08d. After it, two RTL changes landed
+with review findings as their reason (commit 0b43ac4): every SRAM chip
+select is held inactive while `scan_en` is high (B1), and the state banks'
+unused port 1 clock is tied low (B2). The outline is now written as numbers
+in the floorplan (B3).
 
-Closed: specification, reference model, RTL, testbench (eleven runs), coverage,
-mutants, both modes' constraints, the floorplan, scan, placement, clock tree,
-routing with no router or DRC violations, fill, GDS, equivalence with the
-synthesized netlist and with the RTL, crossings, LVS, static drop, and the own
-scan, reset, utilization and latency checks. The whole sign-off run on F1
-with `--record` and the present pending list ends `SIGNOFF OPEN`: 25 checks
-pass and antenna, slack, clocks and electrical are open
-(`runs/signoff/f1_signoff.txt`, figures in `runs/signoff.csv`).
+Run F2 resynthesized the netlist (70,432 cells) and ran the whole flow with a
+clock tree built from the floorplan, balancing of its entries, macro clock
+pins and port registers on the placement estimate and again on global
+routes, a correlated placement estimate and the kit's extraction rules
+(`runs/f2_closure.rst`). Setup closed; the whole sign-off run ends
+`SIGNOFF FAIL` with 23 checks passed. drc and routing fail on 1,148 met3
+min-area faults: the post-route report stage wrote its database after
+extraction, which drops the router's patches. `flow/post_route.tcl` now
+writes it first; the database rebuilt with that change has not been judged
+by sign-off. Open, each in `signoff/pending` with its figure: hold at all
+corners, slew and capacitance, port register skew (2 registers) and clock
+pin slew, one antenna net. The routed tree spread again to 1.36 ns, against
+0.2 ns on the routes it was balanced on.
 
-Open, each in `signoff/pending` with its figure: setup at ss_100C_1v60
-(-0.171 ns), slew and capacitance on long nets into and out of the SRAMs,
-port register skew, clock slew at the reset synchronizer and three antenna
-nets. The own register skew limit is missed too (`runs/signoff/clock_tree.txt`).
-The last detailed routing added antenna diodes after the repair, and no
-repair follows them yet.
+Revision B (`eco/`, `signoff/btk_revb.toml`) was built and judged on F1's
+database only (`runs/rb_revision_b.rst`). On F2's database its detailed
+routing stopped on diagonal wires read from stored extended points
+(DRT-1010), and routing those nets again ended on DRT-0206. The hand-off
+views were built and read back on F1 only (`runs/handoff_readback.rst`).
+Release 1.0 is not made.
 
 The design is one level: every unit is flattened into `btk`, and no unit is
 hardened as a partition of its own, so flat timing across a hierarchy of
@@ -86,7 +98,7 @@ The test command, which CI runs, is:
     make test
 
 It runs the model's unit tests, `signoff run signoff/btk.toml --only
-lock,design,bench,coverage,mutants`, synthesis and the flow through global
+lock,design,bench,coverage,mutants`, the SRAM select check in RTL with its failing case (`make select-check`), synthesis and the flow through global
 placement and scan stitching with the constraint, grid and floorplan checks
 (`make ci-place`), `signoff run --early` on a legalized copy of that
 placement, and the scan shift and four-state reset runs on its netlist, each
@@ -97,10 +109,11 @@ The whole flow and the sign-off are separate targets:
 | Target | Result |
 |---|---|
 | `make place` | placed and stitched database, `build/btk/3_place.odb` |
-| `make cts`, `make grt`, `make route`, `make final` | clock trees and repair, global routes, detailed routes, fill with the final netlist and SPEF |
+| `make cts`, `make grt`, `make route`, `make eco`, `make final` | clock trees and repair, balancing and global routes with repair, detailed routes, post-route figures, fill with the final netlist and SPEF |
 | `make gds` | `build/btk/6_final.gds` with the SRAM layouts merged |
-| `make handoff` | GDS, netlist, SPEF, both modes' SDC, abstract LEF and Liberty at both corners in `build/handoff/` |
-| `make signoff` | `signoff run signoff/btk.toml`, the whole sign-off |
+| `make handoff` | per revision in `build/handoff/base` and `build/handoff/revb`: GDS, netlist, SPEF and standalone SDC per corner, abstract LEF, Liberty at ss, tt and ff, each read back |
+| `make revb` | Revision B from the routed base database, in `build/revb/` |
+| `make signoff` | both revisions built, then `signoff run` on `signoff/btk.toml` and `signoff/btk_revb.toml` |
 | `make scan-shift reset-sim` | flush of all eight scan chains and the four-state reset run on `build/btk/6_final.v` |
 | `make utilization clock-tree latency` | utilization, clock skew and insertion delay per corner, command latency |
 | `make picture` | `runs/layout.png` |

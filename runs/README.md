@@ -17,3 +17,4 @@ stage does not give them.
 | C1 | 568e81e | detailed placement, from a clean checkout | -0.12 | -0.13 | +0.06 (ideal clocks) | | | 0.684 mm2 cells and taps after repair | `c1_clean_checkout.rst` |
 | R1 | 05f8069 and 59404fe, RTL before d11d08d | global route | +0.44 | 0.00 | +0.05 | 0 | | 632,341 um2 cells and taps | `r1_clock_and_routes.rst` |
 | F1 | de669fe (RTL frozen at d11d08d), 14 threads after placement | GDS, whole sign-off | -0.171 | -0.658 | met | 0 | 0 router violations | 640,624 um2 cells and taps | `f1_first_signoff.rst` |
+| F2 | 51121dc with 6ca0f4a (RTL with B1 and B2), 12 to 14 threads after placement | GDS, whole sign-off | +0.287 | 0.000 | -0.136 (tt) | 1 cell, one track | 0 router violations; 1,148 m3.6 min-area in sign-off DRC | 611,890 um2 cells and taps | `f2_closure.rst` |

@@ -6,31 +6,6 @@ source $::env(FLOW_DIR)/load.tcl
 read_db $::env(REVB_DIR)/revb_1_pins.odb
 source $::env(ECO_DIR)/revb_setup.tcl
 
-# The router misreads a stored wire point that carries an extension where
-# the wire turns, and stops on it as a diagonal wire (DRT-1010). The wires of
-# such nets are taken up and routed again from their guides; their cells do
-# not change.
-proc has_extended_point {wire} {
-  set decoder [odb::dbWireDecoder]
-  $decoder begin $wire
-  while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
-    if {$opcode == $odb::dbWireDecoder_POINT_EXT} {
-      return 1
-    }
-  }
-  return 0
-}
-set extended 0
-foreach net [[ord::get_db_block] getNets] {
-  if {[$net isSpecial]} continue
-  set wire [$net getWire]
-  if {$wire ne "NULL" && [has_extended_point $wire]} {
-    odb::dbWire_destroy $wire
-    incr extended
-  }
-}
-puts "Nets routed again for an extended wire point: $extended"
-
 # Nets that keep their wires are only checked, so the router works on the ECO
 # nets and their neighbours.
 set route_options [list -output_drc $::env(REVB_DIR)/reports/revb_route_drc.rpt \

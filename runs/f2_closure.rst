@@ -255,8 +255,11 @@ next step; the post-route stage has the figures but no repair.
 The 1,148 min-area faults are new. The report stage (5_3) extracted before
 it wrote its database, and extraction drops the router's patches, which
 the sign-off routing check also notes. ``post_route.tcl`` now writes the
-database before each extraction; a rebuild of stages 5_3 to GDS was started
-from the same routes, and its result is not in this record.
+database before each extraction; stages 5_3 to GDS were rebuilt from the same
+routes, and ``signoff run --only routing,drc`` on the rebuilt database found
+no fault; only the two pending rows for them failed, as nothing failed under
+them (``runs/signoff/f2_drc_rebuilt.txt``). The other checks were not run
+again on it.
 
 Own checks on F2: scan shift of all eight chains with every SRAM select at 1
 passes, the four-state reset run passes, utilization is 49.71% (5_3
@@ -272,7 +275,6 @@ register skew and macro offset limits (``runs/signoff/clock_tree.txt``).
 - Slew and capacitance: the post-route repair round is off.
 - Clock skew on routed parasitics, clock pin slew behind the extractor's
   gate, and two port registers of engine 0.
-- The min-area faults until the rebuilt database is judged.
 - Revision B on F2's database: the ECO's detailed routing stopped on DRT-1010
   (diagonal wires read from 1,488 nets with extended points); routing those
   nets again ended in DRT-0206 (connectivity). Revision B was built and

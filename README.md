@@ -11,10 +11,10 @@ lanes accumulate the element samples against the tile's reference, a CORDIC
 extractor turns the finished sums into magnitude and phase, two Kalman engines
 update the tracks, and a formatter adds each element's calibration offset. The
 block is one flat level in sky130hd at 83.3 MHz with seven OpenRAM SRAMs.
-It is routed to GDS twice (runs F1 and F2) and is not signed off: the last
-whole sign-off run, on F2, fails on DRC and routing (1,148 met3 min-area
-faults from a database written after extraction) and leaves hold, slew,
-capacitance, clock and antenna items open, as listed below. Revision B, the
+It is routed to GDS twice (runs F1 and F2) and is not signed off: the whole
+sign-off run on F2 leaves hold, slew, capacitance, clock and antenna items
+open, as listed below, and its DRC and routing faults are cleared on the
+rebuilt F2 database (section Status). Revision B, the
 I/O ECO, has scripts and one development run on F1 only. RTL freeze is
 declared (section Status).
 
@@ -54,7 +54,7 @@ corner is named. Report excerpts are in `runs/signoff/`.
 | clk_trk insertion delay | 5.8 ns ss, 2.2 ns ff, within 15% (specification, section 9.3) | 5.77 ns ss, 2.23 ns ff (register mean) | `make clock-tree`, F2 |
 | Register clock skew (own limit) | 300 ps | 1.36 ns ss, 0.81 ns ff with the final SPEF; 7 of 12 macro clock pins over 0.5 ns from the register mean | `make clock-tree`, F2 |
 | IR drop | 3% per rail | passed, fed at both ends of every met5 strap | sign-off ir, F2 |
-| DRC and LVS | clean | 1,148 m3.6 min-area faults; LVS matched (SRAMs as the kit's black boxes) | sign-off drc and lvs, F2 |
+| DRC and LVS | clean | 0 DRC faults and routing clean on the F2 database rebuilt from stage 5_3 (1,148 m3.6 min-area faults before); LVS matched (SRAMs as the kit's black boxes) | sign-off drc, routing (`--only`, `runs/signoff/f2_drc_rebuilt.txt`) and lvs, F2 |
 | Power (workload run) | | 100.4 mW | sign-off power, F2 |
 | Revision B disturbed cells | at most 1,000, no flop added, tree unchanged | 164, on F1's database only | `make eco-compare`, `runs/rb_revision_b.rst` |
 
@@ -74,8 +74,9 @@ routes, a correlated placement estimate and the kit's extraction rules
 `SIGNOFF FAIL` with 23 checks passed. drc and routing fail on 1,148 met3
 min-area faults: the post-route report stage wrote its database after
 extraction, which drops the router's patches. `flow/post_route.tcl` now
-writes it first; the database rebuilt with that change has not been judged
-by sign-off. Open, each in `signoff/pending` with its figure: hold at all
+writes it first, and on the database rebuilt from stage 5_3 with that change
+(same routes) `signoff run --only routing,drc` finds no fault
+(`runs/signoff/f2_drc_rebuilt.txt`); the whole run was not repeated on it. Open, each in `signoff/pending` with its figure: hold at all
 corners, slew and capacitance, port register skew (2 registers) and clock
 pin slew, one antenna net. The routed tree spread again to 1.36 ns, against
 0.2 ns on the routes it was balanced on.

@@ -15,6 +15,17 @@ export CTS_CLUSTER_DIAMETER ?= 100
 export SETUP_SLACK_MARGIN = 0.50
 export HOLD_SLACK_MARGIN  = 0.10
 
+# Clock-pin slew judged in the stages at the slow corner. Sign-off allows
+# 150 ps at tt_025C_1v80, and a clkbuf_16 output is about 1.6 times slower at
+# ss_100C_1v60, so 0.21 ns leaves some room for routing (on run F2's routed tree the
+# ratio of the two corners' clock pin slews was 1.55 on average).
+export CLOCK_PIN_SLEW_LIMIT = 0.21
+# Single clock pins over this slew on the placement estimate get a buffer
+# beside them after the tree is built. The estimate read run F2's tree at
+# most 0.3 ns on every pin but five; those five were the pins that broke the
+# limit after routing, with 0.25 to 0.52 ns at tt_025C_1v80.
+export CLOCK_SINK_BUFFER_SLEW = 0.30
+
 # =============================================================================
 # Routing
 # =============================================================================
@@ -24,6 +35,13 @@ export HOLD_SLACK_MARGIN  = 0.10
 # 50,000 violations (38,000 met1 shorts) after three passes; with 0.45 and
 # 0.35 on met1 and met2 the central strip overflowed in 122 cells.
 export GRT_ADJUST ?= 0.35 0.30 0.10 0.10
+
+# Repair on global routes aims under the limits, since detailed routes are
+# longer. Run F2 repaired hold with 0.10 ns on global routes and missed it by
+# 0.136 ns after detailed routing.
+export GRT_SLEW_MARGIN       ?= 20
+export GRT_CAP_MARGIN        ?= 20
+export GRT_HOLD_SLACK_MARGIN ?= 0.15
 
 # Congested global routing cells allowed before the stage stops. Run F2 left
 # one cell one track over in engine 1, which the detailed router absorbs;

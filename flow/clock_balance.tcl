@@ -9,12 +9,14 @@
 set balance_tolerance 0.06
 # Delays at the slow corner as first guesses, from run F2's tree; each round
 # replaces a cell's figure by the mean delay of the copies already placed.
+# The cells of drive 2: on run F2 the drive-1 delay cells and clkbuf_1 ahead
+# of single macro clock pins gave those pins up to 190 ps of slew at
+# tt_025C_1v80, over the 150 ps that the clock-pin check allows.
 set delay_cells {
-  sky130_fd_sc_hd__clkdlybuf4s50_1 1.15
-  sky130_fd_sc_hd__clkdlybuf4s25_1 0.55
-  sky130_fd_sc_hd__clkdlybuf4s18_1 0.40
+  sky130_fd_sc_hd__clkdlybuf4s50_2 1.15
+  sky130_fd_sc_hd__clkdlybuf4s25_2 0.55
+  sky130_fd_sc_hd__clkdlybuf4s18_2 0.40
   sky130_fd_sc_hd__clkbuf_2        0.29
-  sky130_fd_sc_hd__clkbuf_1        0.20
 }
 set delay_order [dict keys $delay_cells]
 
@@ -397,4 +399,90 @@ proc clock_sinks_of_entry {entry} {
     }
   }
   return $registers
+}
+
+# Worst slew at register and macro clock pins on the present parasitics, at
+# the slowest corner loaded, with the pins over the given limit (ns). The
+# clock-pin limit of sign-off is 150 ps at tt_025C_1v80; the flow has the
+# slow and fast corners only, so the stages judge the slow corner against a
+# limit scaled by the ratio of the slow and typical clkbuf_16 output slews.
+proc report_clock_pin_slew {limit} {
+  set worst 0.0
+  set worst_pin ""
+  set over {}
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set pins {}
+    if {[is_register $inst]} {
+      set pins [list [$inst findITerm CLK]]
+    } elseif {[is_macro $inst]} {
+      set pins [list [$inst findITerm clk0] [$inst findITerm clk1]]
+    }
+    foreach iterm $pins {
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+      set pin [sta_pin $iterm]
+      set slew [expr {[get_property $pin slew_max] * 1.0}]
+      incr count
+      if {$slew > $worst} {
+        set worst $slew
+        set worst_pin [get_full_name $pin]
+      }
+      if {$slew > $limit} {
+        dict incr over [[$iterm getNet] getName]
+      }
+    }
+  }
+  set total 0
+  dict for {net pins} $over {
+    incr total $pins
+  }
+  puts [format "Clock pin slew: worst %.3f ns at %s; %d of %d pins over %.3f ns, on %d nets" \
+    $worst $worst_pin $total $count $limit [dict size $over]]
+  dict for {net pins} $over {
+    puts [format "  %-52s %4d pins over" $net $pins]
+  }
+  return $total
+}
+
+# A register or macro clock pin that the tree builder hangs alone on an
+# upper-level net, far from the net's driver, gets the slew of that long
+# wire: in run F2, 0.52 ns at tt_025C_1v80 at one extractor register on a
+# 1,257 um net. Each clock pin over the limit (ns, slow corner, on the
+# present parasitics) whose net drives no more than two such pins gets a
+# clock buffer beside it. Returns the number of buffers.
+proc buffer_slow_clock_pins {limit cell} {
+  set slow [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set pins {}
+    if {[is_register $inst]} {
+      set pins [list [$inst findITerm CLK]]
+    } elseif {[is_macro $inst]} {
+      set pins [list [$inst findITerm clk0] [$inst findITerm clk1]]
+    }
+    foreach iterm $pins {
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+      if {[get_property [sta_pin $iterm] slew_max] > $limit} {
+        dict lappend slow [[$iterm getNet] getName] $iterm
+      }
+    }
+  }
+  set inserted 0
+  dict for {net iterms} $slow {
+    if {[llength $iterms] > 2} continue
+    set driver [output_driver_of [[ord::get_db_block] findNet $net]]
+    if {$driver eq "" || ![is_clock_buffer $driver]} continue
+    foreach iterm $iterms {
+      lassign [$iterm getAvgXY] found x y
+      set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+      set index 0
+      while {[[ord::get_db_block] findInst "clock_sink_buffer_$index"] ne "NULL"} {
+        incr index
+      }
+      insert_clock_buffer $cell [list $iterm] \
+        [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] "clock_sink_buffer_$index"
+      puts "Clock sink buffer clock_sink_buffer_$index ahead of [[$iterm getInst] getName]/[[$iterm getMTerm] getName] on $net"
+      incr inserted
+    }
+  }
+  return $inserted
 }

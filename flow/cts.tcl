@@ -61,6 +61,52 @@ puts [format "Clock floorplan: north strip at y %.1f, central strip at y %.1f, r
   $north_strip_y $central_y $root_x]
 
 # =============================================================================
+# Tied macro clock pins
+# =============================================================================
+
+# The state banks' port-1 clocks are tied low in the RTL, and synthesis hangs
+# them on a tie cell that it shares with other constant inputs: on run F2 one
+# conb_1 drove 23 pins over 846 um, and the clock pin's slew broke the
+# clock-pin limit. Each tied macro clock pin gets a tie cell of its own
+# beside it.
+set tie_master [[ord::get_db] findMaster sky130_fd_sc_hd__conb_1]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach pin {clk0 clk1} {
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+    set driver ""
+    foreach candidate [[$iterm getNet] getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+      }
+    }
+    if {$driver eq "" || [[[$driver getInst] getMaster] getName] ne "sky130_fd_sc_hd__conb_1"} continue
+    set output [[$driver getMTerm] getName]
+    set name "[$inst getName]_${pin}_tie"
+    set tie [odb::dbInst_create $block $tie_master [string map {/ _} $name]]
+    set net [odb::dbNet_create $block "[string map {/ _} $name]_net"]
+    $iterm disconnect
+    $iterm connect $net
+    [$tie findITerm $output] connect $net
+    lassign [$iterm getAvgXY] found x y
+    set box [$inst getBBox]
+    # Beside the macro edge nearest the pin
+    set distances [list [expr {$x - [$box xMin]}] [expr {[$box xMax] - $x}] \
+                        [expr {$y - [$box yMin]}] [expr {[$box yMax] - $y}]]
+    switch [lsearch $distances [tcl::mathfunc::min {*}$distances]] {
+      0 { set x [expr {[$box xMin] - 4 * $dbu}] }
+      1 { set x [expr {[$box xMax] + 2 * $dbu}] }
+      2 { set y [expr {[$box yMin] - 4 * $dbu}] }
+      3 { set y [expr {[$box yMax] + 2 * $dbu}] }
+    }
+    $tie setLocation $x $y
+    $tie setPlacementStatus PLACED
+    puts "Tie cell [$tie getName] for [$inst getName]/$pin ($output)"
+  }
+}
+
+# =============================================================================
 # Clock gates beside their registers
 # =============================================================================
 
@@ -128,7 +174,7 @@ repair_clock_inverters
 clock_tree_synthesis -clk_nets [concat $tap_nets $gated_nets clk_cfg] \
   -sink_clustering_enable -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
   -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
-  -buf_list $::env(CTS_BUF_LIST) -root_buf $trunk_cell
+  -buf_list $::env(CTS_BUF_LIST) -root_buf $trunk_cell -repair_clock_nets
 foreach tap $taps {
   $tap swapMaster [[ord::get_db] findMaster $trunk_cell]
 }
@@ -234,6 +280,14 @@ report_entries $sinks
 detailed_placement
 global_connect
 report_clock_skew
+estimate_parasitics -placement
+report_clock_pin_slew $::env(CLOCK_PIN_SLEW_LIMIT)
+if {[buffer_slow_clock_pins $::env(CLOCK_SINK_BUFFER_SLEW) sky130_fd_sc_hd__clkbuf_8] > 0} {
+  detailed_placement
+  global_connect
+  estimate_parasitics -placement
+  report_clock_pin_slew $::env(CLOCK_PIN_SLEW_LIMIT)
+}
 
 estimate_parasitics -placement
 puts "Tree before repair"

@@ -1,10 +1,11 @@
 # -----------------------------------------------------------------------------
-# global_route.tcl: global routes, repair on their parasitics, antennas
+# global_route.tcl: global routes over the diodes, repair on their parasitics,
+# the second antenna repair
 # -----------------------------------------------------------------------------
 
 source $::env(FLOW_DIR)/load.tcl
 source $::env(FLOW_DIR)/clock_balance.tcl
-read_db $::env(STAGE_DIR)/5_0_balance.odb
+read_db $::env(STAGE_DIR)/5_1_antennas.odb
 source $::env(FLOW_DIR)/constraints.tcl
 
 # met1 loses most capacity to pin access and rails, met4 to the straps
@@ -47,35 +48,46 @@ set sinks [entry_sinks [clock_trunk_entries]]
 estimate_parasitics -global_routing
 report_entries $sinks
 
-# Electrical and timing repair on the routes' parasitics
-repair_design -verbose
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -allow_congestion \
-  -congestion_report_file $::env(STAGE_DIR)/reports/congestion_repair_design.rpt
+# Routes of the nets that an edit changed, and legal places for new and
+# resized cells
+proc mend_routes {label} {
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -allow_congestion \
+    -congestion_report_file $::env(STAGE_DIR)/reports/congestion_$label.rpt
+  estimate_parasitics -global_routing
+}
 
-estimate_parasitics -global_routing
-repair_timing -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) \
+# The diodes of the first antenna repair stand (stage 5_1_antennas), and the
+# routes are made afresh over them, so that the electrical repair sees their
+# load.
+# Electrical repair, aiming under the limits: detailed routes are longer
+# than global ones, and a net that passed by a few percent on global routes
+# failed after routing in run F2 (nine SRAM read data outputs over their
+# 27.56 fF).
+repair_design -slew_margin $::env(GRT_SLEW_MARGIN) -cap_margin $::env(GRT_CAP_MARGIN) -verbose
+mend_routes repair_design
+
+repair_timing -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(GRT_HOLD_SLACK_MARGIN) \
   -repair_tns 100 -verbose
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -allow_congestion \
-  -congestion_report_file $::env(STAGE_DIR)/reports/congestion_repair_timing.rpt
+mend_routes repair_timing
 
-# A margin on the ratio leaves room for the detailed router's longer wires,
-# so that fewer rounds of repair follow detailed routing.
+# Nets that the repairs made or rerouted get a second antenna round. No
+# repair may follow it in this session (EST-0104); its diodes are few, and
+# their slew is in the closing figures below.
 repair_antennas -iterations 5 -ratio_margin 30
 check_placement -verbose
 global_connect
+mend_routes antennas_2
+global_connect
 check_antennas -report_file $::env(STAGE_DIR)/reports/grt_antennas.log
+# The slew property is read as the timer last left it, so the timing is
+# brought up to date first
+report_worst_slack -max
+report_clock_pin_slew $::env(CLOCK_PIN_SLEW_LIMIT)
 
 write_db $::env(STAGE_DIR)/5_1_grt.odb
 
-# Diodes from the antenna repair leave some nets without global routes
-# (EST-0005), so the closing figures come from routes mended after them.
-global_route -start_incremental
-global_route -end_incremental -allow_congestion
-estimate_parasitics -global_routing
 puts "Global route after repair"
 report_stage
 report_checks -path_delay max -group_path_count 5 -format end

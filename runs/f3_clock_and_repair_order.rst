@@ -75,9 +75,123 @@ Hold (-0.136 ns at tt_025C_1v80, extractor stage to stage)
   repairs made a second antenna round, after which no repair may run in the
   same session.
 
-3. Status
-=========
+3. Global route
+===============
 
-At the commit that adds this record the run had reached stage 5_1_grt; no
-figure of run F3 is claimed here, and the figures in ``README.md`` remain run
-F2's.
+From ``build/btk/logs/5_1_antennas.log`` and ``5_1_grt.log`` of run F3, at
+the slow corner on global-route parasitics:
+
+.. list-table:: Repair on global routes, runs F2 and F3
+   :header-rows: 1
+
+   * - Step
+     - F2
+     - F3
+   * - diodes before the electrical repair
+     - none
+     - 3,143 (25 nets left over their ratio)
+   * - slew and capacitance misses found by repair_design
+     - 961 and 4 (no margin)
+     - 6,629 and 78 (20% margins, over the diodes)
+   * - buffers inserted, cells resized
+     - 261, 905
+     - 781, 6,301
+   * - hold buffers
+     - 412 (0.10 ns margin)
+     - 15 (0.15 ns margin)
+   * - diodes after the last electrical repair
+     - 1,962
+     - 1,453 (518 nets found by the second round)
+   * - setup and hold WNS at the end of the stage (ns)
+     - see run F2's record
+     - +0.36 and -0.09 (hold TNS -0.17)
+   * - worst clock-pin slew, slow corner (ns)
+     - 
+     - 0.258 (1,585 pins over 0.21, on leaves of 20 to 30 registers)
+
+The second antenna round found 518 nets, many more than expected, because
+stage 5_1_grt routes afresh over the diodes: a fresh global route drops the
+jumpers (layer changes) of the first round and takes other paths. Keeping
+the first stage's routes (``write_guides`` there, ``read_guides`` in place
+of the fresh ``global_route``) was not tried in this run. The single slow
+clock pins of run F2 are gone: the worst clock pin is now on a north-tap
+leaf, 0.258 ns at the slow corner, about 0.17 ns at tt_025C_1v80 by the
+ratio above.
+
+4. Routed and signed off
+========================
+
+The flow's own figures after detailed routing (``build/btk/reports/post_route.txt``,
+the kit's extraction rules) and the whole sign-off run
+(``signoff run signoff/btk.toml --record``, excerpt in
+``runs/signoff/f3_signoff.txt``):
+
+.. list-table:: Runs F2 and F3 at sign-off
+   :header-rows: 1
+
+   * - Item
+     - F2
+     - F3
+   * - antenna
+     - 1 net (lane 2 din0[25])
+     - passed, 0 nets
+   * - slew over 0.5 ns, ss_100C_1v60
+     - 1,303 pins, worst 8.5 ns
+     - 768 pins (473 diode pins), worst 7.8 ns at the same lane 0 address pin
+   * - SRAM outputs over 27.56 fF
+     - 9
+     - 2 (30.36 fF worst)
+   * - clock-pin slew at tt_025C_1v80
+     - 516 ps, 74 pins
+     - 159.8 ps, 52 pins
+   * - port registers from the mean clock arrival
+     - 0.522 ns, 2 of 132
+     - 0.737 ns, 15 of 132
+   * - hold WNS ss / tt / ff (ns)
+     - -0.054 / -0.136 / -0.081
+     - -0.461 / -0.279 / -0.172
+   * - setup
+     - met, +0.287 ns
+     - met
+   * - routing and DRC
+     - 1,148 m3.6 min-area faults (cleared on the rebuilt database)
+     - routing passed; DRC as in ``runs/signoff/f3_signoff.txt``
+
+Antenna closes with the new order, and the slew and capacitance misses fall,
+but not to zero: the second antenna round puts 1,453 diodes after the last
+electrical repair, and 473 of the slew misses are on their pins. The clock
+pins that the tree builder left alone on long nets are mended; the 52 left
+are on leaves of 20 to 30 registers.
+
+Hold and port skew are worse, and for one cause. The worst hold path runs
+from an extractor register (clock at 4.67 ns, slow corner) into the scan data
+input of an engine 0 register (clock at 6.32 ns). The engine 0 branch hangs on
+``clk_trk_central_west``, which drives 50 loads and 534 fF with a 0.78 ns
+slew (0.96 ns through the buffer); the engine gate then drives 194 fF with a
+0.88 ns slew. The balancing on placement and global-route parasitics had
+these entries within 0.06 ns; on the detailed routes the engine branch came
+out about 0.9 ns late (``make clock-tree``: the state banks' clock pins
++0.91 and +0.88 ns from the register mean, register skew 1.57 ns at the slow
+corner, 0.68 ns at the fast). The port registers of engine 0 (bank write)
+follow it.
+
+5. Next steps read from this run
+================================
+
+* Split ``clk_trk_central_west`` (50 loads) into two buffers, and give the
+  engine gates' outputs a buffer of their own before the register subtree,
+  so that the trunk's slew stays under 0.3 ns and the balancing holds after
+  routing.
+* Keep the first antenna stage's global routes (``write_guides`` and
+  ``read_guides``) instead of routing afresh, so that its jumpers stand and the
+  second round has few nets; then run the electrical repair after it in a
+  session of its own.
+* A scripted post-route round for the residual hold endpoints (delay cells by
+  ``insert_buffer -load_pins``) on the routed database.
+
+6. Run
+======
+
+Run F3 was made with the flow of commit 721d479 from run F2's placed
+database, at 8 threads to global routing and 14 from detailed routing on.
+The figures in ``README.md`` are run F3's.

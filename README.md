@@ -11,16 +11,15 @@ lanes accumulate the element samples against the tile's reference, a CORDIC
 extractor turns the finished sums into magnitude and phase, two Kalman engines
 update the tracks, and a formatter adds each element's calibration offset. The
 block is one flat level in sky130hd at 83.3 MHz with seven OpenRAM SRAMs.
-It is routed to GDS twice (runs F1 and F2) and is not signed off: the whole
-sign-off run on F2 leaves hold, slew, capacitance, clock and antenna items
-open, as listed below, and its DRC and routing faults are cleared on the
-rebuilt F2 database (section Status). Revision B, the
+It is routed to GDS three times (runs F1, F2 and F3) and is not signed off:
+the whole sign-off run on F3 leaves hold, slew, capacitance and clock items
+open, as listed below (section Status). Revision B, the
 I/O ECO, has scripts and one development run on F1 only. RTL freeze is
 declared (section Status).
 
 ![Layout](runs/layout.png)
 
-The picture shows the routed database of run F2 (`runs/README.md`) before
+The picture shows the routed database of run F3 (`runs/README.md`) before
 fill: four lane banks in the north row, the engine state banks and the
 calibration table in the south row, logic in red and flops in blue. `make picture` draws it.
 `runs/revb_pins.png` shows Revision B's south-edge pins on F1's database.
@@ -29,33 +28,33 @@ calibration table in the south row, logic in red and flops in blue. `make pictur
 
 The table below compares the specification's targets with the latest
 measurements. Sign-off figures come from the whole `signoff run --record` on
-run F2 (flow of commit 51121dc with the detailed-route fix of 6ca0f4a, RTL
-with findings B1 and B2 of commit 0b43ac4, 12 to 14 threads after
-placement), at ss_100C_1v60 with 5% OCV and extracted parasitics unless a
-corner is named. Report excerpts are in `runs/signoff/`.
+run F3 (flow of commit 721d479 from run F2's placed database, RTL with
+findings B1 and B2 of commit 0b43ac4, 8 threads to global routing and 14
+after), at ss_100C_1v60 with 5% OCV and extracted parasitics unless a corner
+is named. Report excerpts are in `runs/signoff/`.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| clk_trk setup | 12.0 ns period, slack at least 0 | met, +0.287 ns | sign-off slack, F2 |
-| Hold, all corners and modes | slack at least 0 | -0.136 ns at tt_025C_1v80, -0.081 ns at ff_n40C_1v95 (28 endpoints), -0.054 ns at ss, extractor stage-to-stage paths | sign-off slack, F2 |
-| Scan shift at 25 MHz | setup slack at least 0 | setup met; hold as in function mode | sign-off slack, shift mode, F2 |
-| Port registers within the mean clock arrival | 0.5 ns (with macros) | 0.522 ns, 2 of 132 port registers over | sign-off clocks, F2 |
-| Clock pin slew at tt_025C_1v80 | 150 ps | 516 ps, 74 of 5,359 pins behind the extractor's gate | sign-off clocks, F2 |
-| Slew and capacitance | 0.5 ns, Liberty capacitance | 1,303 pins over 0.5 ns (worst an SRAM address pin, 8.5 ns), 9 SRAM output pins over capacitance | sign-off electrical, F2 |
-| Antenna | none | 1 net into a lane SRAM data input | sign-off antenna, F2 |
+| clk_trk setup | 12.0 ns period, slack at least 0 | met | sign-off slack, F3 |
+| Hold, all corners and modes | slack at least 0 | -0.461 ns at ss, -0.279 ns at tt_025C_1v80, -0.172 ns at ff_n40C_1v95 (9, 27 and 35 endpoints), worst into an engine 0 scan data input | sign-off slack, F3 |
+| Scan shift at 25 MHz | setup slack at least 0 | setup met; hold as in function mode | sign-off slack, shift mode, F3 |
+| Port registers within the mean clock arrival | 0.5 ns (with macros) | 0.737 ns, 15 of 132 port registers over (engine 0) | sign-off clocks, F3 |
+| Clock pin slew at tt_025C_1v80 | 150 ps | 159.8 ps, 52 of 5,359 pins on leaves of 20 to 30 registers | sign-off clocks, F3 |
+| Slew and capacitance | 0.5 ns, Liberty capacitance | 768 pins over 0.5 ns (473 of them diode pins; worst an SRAM address pin, 7.8 ns), 2 SRAM output pins over capacitance | sign-off electrical, F3 |
+| Antenna | none | passed, 0 nets | sign-off antenna, F3 |
 | update_cycles | at most 1,264 | 1,050 | bench workload run |
 | set_cycles | at most 80 | 73 | bench workload run |
-| latency_cycles | at most 32 | 26 | bench and `make latency`, F2 commit |
+| latency_cycles | at most 32 | 26 | bench and `make latency` (RTL, run at F2's commit; RTL unchanged since) |
 | RTL line and branch coverage | 90% | 98.9% lines, 97.3% branches | sign-off coverage, commit a8e0e08 |
-| Utilization | 46% | 49.71% routed (cells and taps with macros, fill and decap left out) | `make utilization`, F2 |
-| Outline | frozen, die 4,467,700 to 4,512,600 um2 | core 3,623.88 x 1,210.40 um, die 3,644.12 x 1,232.16 um (4,490,139 um2) | F2, sign-off goals |
-| Scan chains | every flop, 7 + 1 chains, no SRAM access in shift | 5,359 flops, chains of 747 to 748 and 129, all flushed; every SRAM select at 1 | `make scan-shift`, F2 netlist |
-| Control outputs after reset | never unknown | known at every edge from the fifth after reset | `make reset-sim`, F2 netlist |
-| clk_trk insertion delay | 5.8 ns ss, 2.2 ns ff, within 15% (specification, section 9.3) | 5.77 ns ss, 2.23 ns ff (register mean) | `make clock-tree`, F2 |
-| Register clock skew (own limit) | 300 ps | 1.36 ns ss, 0.81 ns ff with the final SPEF; 7 of 12 macro clock pins over 0.5 ns from the register mean | `make clock-tree`, F2 |
-| IR drop | 3% per rail | passed, fed at both ends of every met5 strap | sign-off ir, F2 |
-| DRC and LVS | clean | 0 DRC faults and routing clean on the F2 database rebuilt from stage 5_3 (1,148 m3.6 min-area faults before); LVS matched (SRAMs as the kit's black boxes) | sign-off drc, routing (`--only`, `runs/signoff/f2_drc_rebuilt.txt`) and lvs, F2 |
-| Power (workload run) | | 100.4 mW | sign-off power, F2 |
+| Utilization | 46% | 50.49% routed (cells and taps with macros, fill and decap left out) | `make utilization`, F3 |
+| Outline | frozen, die 4,467,700 to 4,512,600 um2 | core 3,623.88 x 1,210.40 um, die 3,644.12 x 1,232.16 um (4,490,139 um2) | F3, sign-off goals |
+| Scan chains | every flop, 7 + 1 chains, no SRAM access in shift | 5,359 flops, chains of 747 to 748 and 129, all flushed; every SRAM select at 1 | `make scan-shift`, F3 netlist |
+| Control outputs after reset | never unknown | known at every edge from the fifth after reset | `make reset-sim`, F3 netlist |
+| clk_trk insertion delay | 5.8 ns ss, 2.2 ns ff, within 15% (specification, section 9.3) | 5.52 ns ss, 2.12 ns ff (register mean) | `make clock-tree`, F3 |
+| Register clock skew (own limit) | 300 ps | 1.57 ns ss, 0.68 ns ff with the final SPEF; the state banks' clock pins +0.91 and +0.88 ns from the register mean at ss | `make clock-tree`, F3 |
+| IR drop | 3% per rail | passed, fed at both ends of every met5 strap | sign-off ir, F3 |
+| DRC and LVS | clean | DRC run not finished at this commit; routing passed; LVS matched (SRAMs as the kit's black boxes) | sign-off drc, routing and lvs, F3 |
+| Power (workload run) | | 100.4 mW (F2; F3 passed its power check, figure in runs/signoff.csv) | sign-off power |
 | Revision B disturbed cells | at most 1,000, no flop added, tree unchanged | 164, on F1's database only | `make eco-compare`, `runs/rb_revision_b.rst` |
 
 ## Status
@@ -67,22 +66,23 @@ unused port 1 clock is tied low (B2). The outline is now written as numbers
 in the floorplan (B3).
 
 Run F2 resynthesized the netlist (70,432 cells) and ran the whole flow with a
-clock tree built from the floorplan, balancing of its entries, macro clock
-pins and port registers on the placement estimate and again on global
-routes, a correlated placement estimate and the kit's extraction rules
-(`runs/f2_closure.rst`). Setup closed; the whole sign-off run ends
-`SIGNOFF FAIL` with 23 checks passed. drc and routing fail on 1,148 met3
-min-area faults: the post-route report stage wrote its database after
-extraction, which drops the router's patches. `flow/post_route.tcl` now
-writes it first, and on the database rebuilt from stage 5_3 with that change
-(same routes) `signoff run --only routing,drc` finds no fault
-(`runs/signoff/f2_drc_rebuilt.txt`); the whole run was not repeated on it. Open, each in `signoff/pending` with its figure: hold at all
-corners, slew and capacitance, port register skew (2 registers) and clock
-pin slew, one antenna net. The routed tree spread again to 1.36 ns, against
-0.2 ns on the routes it was balanced on.
+clock tree built from the floorplan, balancing on the placement estimate and
+on global routes, a correlated placement estimate and the kit's extraction
+rules (`runs/f2_closure.rst`); setup closed there.
+
+Run F3 (`runs/f3_clock_and_repair_order.rst`) redid the stages from the
+clock tree on F2's placement: own tie cells for the tied macro clock pins, a
+clock buffer beside single clock pins on long tree nets, drive-2 delay
+cells, and antenna repair ahead of the electrical repair on global routes.
+The whole sign-off run ends `SIGNOFF FAIL`: antenna now passes, and routing
+and LVS pass; open, each in `signoff/pending` with its figure, are hold at
+all corners, slew and capacitance (768 pins and 2 SRAM outputs), port
+register skew (15 registers) and clock pin slew (52 pins, 159.8 ps). Hold and
+port skew are worse than in F2 because the engine 0 branch of the routed
+tree came out 0.9 ns late. The design is not signed off.
 
 Revision B (`eco/`, `signoff/btk_revb.toml`) was built and judged on F1's
-database only (`runs/rb_revision_b.rst`). On F2's database its detailed
+database only; it was not run on F3's (`runs/rb_revision_b.rst`). On F2's database its detailed
 routing stopped on diagonal wires read from stored extended points
 (DRT-1010), and routing those nets again ended on DRT-0206. The hand-off
 views were built and read back on F1 only (`runs/handoff_readback.rst`).

@@ -152,10 +152,22 @@ the kit's extraction rules) and the whole sign-off run
      - -0.461 / -0.279 / -0.172
    * - setup
      - met, +0.287 ns
-     - met
+     - met, +0.317 ns
    * - routing and DRC
      - 1,148 m3.6 min-area faults (cleared on the rebuilt database)
-     - routing passed; DRC as in ``runs/signoff/f3_signoff.txt``
+     - both passed, 0 faults
+   * - power (workload run)
+     - 100.4 mW
+     - 102.2 mW
+   * - cell area (cells and taps)
+     - 611,890 um2
+     - 646,060 um2
+
+The run ends ``SIGNOFF FAIL btk (not signed off): 25 passed; failed:
+antenna; open: slack, clocks, electrical``. The antenna check found no net;
+it is reported failed because the ``btk:antenna`` pending row was still in
+place (``nothing fails under the pending row btk:antenna: remove the row``),
+and the row is removed with this record.
 
 Antenna closes with the new order, and the slew and capacitance misses fall,
 but not to zero: the second antenna round puts 1,453 diodes after the last

@@ -35,7 +35,7 @@ is named. Report excerpts are in `runs/signoff/`.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| clk_trk setup | 12.0 ns period, slack at least 0 | met | sign-off slack, F3 |
+| clk_trk setup | 12.0 ns period, slack at least 0 | met, +0.317 ns | sign-off slack, F3 |
 | Hold, all corners and modes | slack at least 0 | -0.461 ns at ss, -0.279 ns at tt_025C_1v80, -0.172 ns at ff_n40C_1v95 (9, 27 and 35 endpoints), worst into an engine 0 scan data input | sign-off slack, F3 |
 | Scan shift at 25 MHz | setup slack at least 0 | setup met; hold as in function mode | sign-off slack, shift mode, F3 |
 | Port registers within the mean clock arrival | 0.5 ns (with macros) | 0.737 ns, 15 of 132 port registers over (engine 0) | sign-off clocks, F3 |
@@ -53,8 +53,8 @@ is named. Report excerpts are in `runs/signoff/`.
 | clk_trk insertion delay | 5.8 ns ss, 2.2 ns ff, within 15% (specification, section 9.3) | 5.52 ns ss, 2.12 ns ff (register mean) | `make clock-tree`, F3 |
 | Register clock skew (own limit) | 300 ps | 1.57 ns ss, 0.68 ns ff with the final SPEF; the state banks' clock pins +0.91 and +0.88 ns from the register mean at ss | `make clock-tree`, F3 |
 | IR drop | 3% per rail | passed, fed at both ends of every met5 strap | sign-off ir, F3 |
-| DRC and LVS | clean | DRC run not finished at this commit; routing passed; LVS matched (SRAMs as the kit's black boxes) | sign-off drc, routing and lvs, F3 |
-| Power (workload run) | | 100.4 mW (F2; F3 passed its power check, figure in runs/signoff.csv) | sign-off power |
+| DRC and LVS | clean | 0 DRC faults; routing passed; LVS matched (SRAMs as the kit's black boxes) | sign-off drc, routing and lvs, F3 |
+| Power (workload run) | | 102.2 mW | sign-off power, F3 |
 | Revision B disturbed cells | at most 1,000, no flop added, tree unchanged | 164, on F1's database only | `make eco-compare`, `runs/rb_revision_b.rst` |
 
 ## Status
@@ -74,8 +74,10 @@ Run F3 (`runs/f3_clock_and_repair_order.rst`) redid the stages from the
 clock tree on F2's placement: own tie cells for the tied macro clock pins, a
 clock buffer beside single clock pins on long tree nets, drive-2 delay
 cells, and antenna repair ahead of the electrical repair on global routes.
-The whole sign-off run ends `SIGNOFF FAIL`: antenna now passes, and routing
-and LVS pass; open, each in `signoff/pending` with its figure, are hold at
+The whole sign-off run ends `SIGNOFF FAIL` with 25 checks passed: the
+antenna check found no net (it is reported failed only because the
+`btk:antenna` pending row was still in place, and that row is now removed),
+and routing, DRC and LVS pass; open, each in `signoff/pending` with its figure, are hold at
 all corners, slew and capacitance (768 pins and 2 SRAM outputs), port
 register skew (15 registers) and clock pin slew (52 pins, 159.8 ps). Hold and
 port skew are worse than in F2 because the engine 0 branch of the routed

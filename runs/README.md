@@ -18,4 +18,4 @@ stage does not give them.
 | R1 | 05f8069 and 59404fe, RTL before d11d08d | global route | +0.44 | 0.00 | +0.05 | 0 | | 632,341 um2 cells and taps | `r1_clock_and_routes.rst` |
 | F1 | de669fe (RTL frozen at d11d08d), 14 threads after placement | GDS, whole sign-off | -0.171 | -0.658 | met | 0 | 0 router violations | 640,624 um2 cells and taps | `f1_first_signoff.rst` |
 | F2 | 51121dc with 6ca0f4a (RTL with B1 and B2), 12 to 14 threads after placement | GDS, whole sign-off | +0.287 | 0.000 | -0.136 (tt) | 1 cell, one track | 0 router violations; 1,148 m3.6 min-area in sign-off DRC | 611,890 um2 cells and taps | `f2_closure.rst` |
-| F3 | 721d479 from F2's placed database, 8 threads to global route and 14 after | GDS, whole sign-off | met | 0.000 | -0.461 (ss) | 1 cell | 0 router violations; sign-off DRC not finished at this commit | see record | `f3_clock_and_repair_order.rst` |
+| F3 | 721d479 from F2's placed database, 8 threads to global route and 14 after | GDS, whole sign-off | +0.317 | 0.000 | -0.461 (ss) | 1 cell | 0 router violations; 0 sign-off DRC faults | 646,060 um2 cells and taps | `f3_clock_and_repair_order.rst` |

@@ -201,6 +201,76 @@ proc buffer_slow_drivers {} {
   puts "Slow drivers: $index nets left over the slew limit by repair_design buffered after the driver"
 }
 
+# Register clock pins hung on a branch of the tree (a net that also drives
+# two or more of the tree's buffers) and over the clock-pin slew limit go to
+# the nearest leaf below that branch, within a cluster's diameter. The tree
+# builder left u_lane3/stored_sum[7] on a level-2 branch of the north strip
+# beside six leaf buffers, where run F5 read 270 ps of clock slew at the slow
+# corner and sign-off 172.94 ps at tt_025C_1v80 (limit 150 ps); it was also
+# the earliest register of the tree. Delay cells of the balancing are not
+# tree buffers: the port registers hang on them by design. Returns the
+# moves, each a clock pin and its leaf net.
+proc branch_registers {} {
+  set moves {}
+  set limit $::env(CLOCK_PIN_SLEW_LIMIT)
+  set reach [expr {$::env(CTS_CLUSTER_DIAMETER) * 1000}]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set buffers {}
+    set registers {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {__clkbuf_(4|8|16)$} $master] && ![string match clock_delay_* [$inst getName]]} {
+        lappend buffers $inst
+      } elseif {[[$iterm getMTerm] getName] eq "CLK" && ![is_clock_cell $inst] && ![[$inst getMaster] isBlock]} {
+        lappend registers $iterm
+      }
+    }
+    if {[llength $buffers] < 2 || [llength $registers] == 0} continue
+    foreach iterm $registers {
+      set pin [get_pins "[string map {\\ {}} [[$iterm getInst] getName]]/CLK"]
+      set slew [get_property $pin slew_max]
+      if {$slew <= $limit} continue
+      lassign [$iterm getAvgXY] found x y
+      set best ""
+      set best_distance 0
+      foreach buffer $buffers {
+        set output [$buffer getFirstOutput]
+        if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+        lassign [$output getAvgXY] found bx by
+        set distance [expr {abs($bx - $x) + abs($by - $y)}]
+        if {$best eq "" || $distance < $best_distance} {
+          set best [$output getNet]
+          set best_distance $distance
+        }
+      }
+      if {$best eq "" || $best_distance > $reach} {
+        puts [format "Branch register %s on %s at %.3f ns: no leaf within reach" \
+          [get_full_name $pin] [$net getName] $slew]
+        continue
+      }
+      puts [format "Branch register %s at %.3f ns goes from %s to leaf %s (%.1f um)" \
+        [get_full_name $pin] $slew [$net getName] [$best getName] [expr {$best_distance / 1000.0}]]
+      lappend moves $iterm $best
+    }
+  }
+  return $moves
+}
+
+# Moves the clock pins and returns the nets changed
+proc move_branch_registers {moves} {
+  set changed {}
+  foreach {iterm net} $moves {
+    lappend changed [[$iterm getNet] getName] [$net getName]
+    $iterm disconnect
+    $iterm connect $net
+  }
+  puts "Branch registers moved to a leaf: [expr {[llength $moves] / 2}]"
+  return [lsort -unique $changed]
+}
+
 proc is_clock_cell {inst} {
   return [regexp {__(clkbuf|clkdlybuf4s\d+|clkinv|sdlclkp|dlclkp)_\d+$} [[$inst getMaster] getName]]
 }
@@ -262,6 +332,9 @@ for {set round 1} {$round <= $rounds && $previous > 0} {incr round} {
   # legal, so this one moves nothing
   detailed_placement
 
+  # Clock pins on branches of the tree, judged on the extraction
+  set branch_moves [branch_registers]
+
   # SRAM read data
   # An SRAM output drives 27.56 fF at most, and its capture flop often sits
   # over 100 um away, so a buffer goes at each pin that is over the limit.
@@ -286,12 +359,20 @@ for {set round 1} {$round <= $rounds && $previous > 0} {incr round} {
   # only, and with the extraction alone it takes every wire as empty
   # (EST-0027). On run F3's routed database it then found 136 nets and left
   # the lane 0 bank's address net (a nor2_1 into 500 um of wire and 44
-  # diodes, 8.2 ns) as it was, so it works on the global routes' parasitics.
+  # diodes, 8.2 ns) as it was, so it works on estimated wires. Those are the
+  # placement estimate's (0.22 fF/um, flow/load.tcl), not the stored global
+  # routes: after the antenna repairs of detailed routing, run F5 had 11,256
+  # pins outside their net's guides, and the resizer stopped on the first
+  # net that it could not build from its global route (RSZ-0074).
   # Then hold, on the extraction again.
   if {[dict get $figures setup_endpoints] > 0} {
     repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
   }
-  estimate_parasitics -global_routing
+  # A pin moved to another net outside the resizer leaves parasitics marked
+  # invalid, and the next resizer command stops on EST-0104 unless they are
+  # estimated again after the move
+  set rewired_nets [move_branch_registers $branch_moves]
+  estimate_parasitics -placement
   repair_design -slew_margin $::env(POST_ROUTE_SLEW_MARGIN) -cap_margin $::env(POST_ROUTE_CAP_MARGIN) -verbose
   buffer_slow_drivers
   read_extraction
@@ -334,15 +415,22 @@ for {set round 1} {$round <= $rounds && $previous > 0} {incr round} {
       dict set changed_nets [$net getName] 1
     }
   }
-  global_route -end_incremental -congestion_report_file $reports/congestion_post_route_$round.rpt
+  foreach name $rewired_nets {
+    dict set changed_nets $name 1
+  }
+  # Wires off first, then the incremental global routes: the global router
+  # passes over nets that still have detailed wires
   set rerouted 0
   dict for {name flag} $changed_nets {
-    set wire [[$block findNet $name] getWire]
+    set net [$block findNet $name]
+    if {$net eq "NULL"} continue
+    set wire [$net getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
     }
     incr rerouted
   }
+  global_route -end_incremental -congestion_report_file $reports/congestion_post_route_$round.rpt
   puts "Round $round: [llength $changed_cells] cells new, resized or moved; $rerouted nets to route again"
 
   # Detailed routes of those nets and antenna repair, each antenna round

@@ -656,30 +656,39 @@ gate's own output sees one short wire. The tree builder makes the subtree below 
 with clusters of at most 24 sinks within 100 um. Each tied macro clock pin (port 1 of the state banks)
 has a tie cell of its own beside it.
 
-The table below gives the levels from the pin to a register, with the delay of each at the slow corner
-on the placement estimate of the tree stage of run F2 (late derate included).
+The table below gives the levels from the pin to a register and the delay of each at the slow and
+the fast corner, midway between early and late paths, on the extracted parasitics of run F5 (the
+kit's maximum and minimum OpenRCX rules). ``make clock-tree`` prints these levels for the register
+nearest the mean, the earliest and the latest; the subtree figures are those of the registers
+nearest the mean (an extractor leaf at ss, a lane 2 leaf at ff).
 
 .. table:: clk_trk levels
 
-   =====================================  ==========================  ===========================
-   Level                                  Cells                       Delay at ss_100C_1v60
-   =====================================  ==========================  ===========================
-   root, branch and side buffers          3 ``clkbuf_16``             1.3 to 1.6 ns
-   entry delay cells                      0 to 3 delay cells          up to the latest entry
-   clock gate or tap                      ``sdlclkp_4`` or            0.3 to 1.0 ns
-                                          ``clkbuf_16``
-   gate drive buffer                      1 ``clkbuf_16``             included in the subtree
-   subtree                                4 to 6 buffers              1.7 to 2.2 ns
-   =====================================  ==========================  ===========================
+   =====================================  ==========================  ===============  ===============
+   Level                                  Cells                       ss_100C_1v60     ff_n40C_1v95
+   =====================================  ==========================  ===============  ===============
+   root, branch and side buffers          3 ``clkbuf_16``             1.29 to 1.43 ns  0.50 to 0.55 ns
+   entry delay cells                      0 to 3 delay cells          0 to 0.97 ns     0 to 0.33 ns
+   clock gate                             ``sdlclkp_4``               0.31 ns          0.09 ns
+   gate drive buffer                      1 ``clkbuf_16``             0.34 ns          0.13 to 0.14 ns
+   subtree                                3 to 5 buffers              2.2 ns           0.65 ns
+   =====================================  ==========================  ===============  ===============
 
-The expected insertion delay is the sum of the levels on the latest entry, which the others are
-brought to with delay cells. Every entry, every macro clock pin and every port register is brought to
-within 0.06 ns of the latest entry's mean arrival, first on the placement estimate and again on the
-global routes. The levels add up to about 4.8 ns on the placement estimate. Routed wires are longer than the
-estimate, and on the extracted parasitics of run F2 the register mean was 5.77 ns at the slow corner and
-2.23 ns at the fast corner, midway between early and late paths. The expected register insertion delay
-is therefore 5.8 ns at the slow corner and 2.2 ns at the fast corner, and ``make clock-tree`` checks the
-routed block's mean against it with a margin of 15%. The top balances against these figures.
+The expected insertion delay is the sum of the levels on the way to a register of the latest entry,
+which the others are brought to with delay cells: about 1.4 + 0.7 + 0.3 + 2.2 ns = 4.6 ns at the slow
+corner (the extractor, whose gate drives its subtree without a drive buffer) and 0.5 + 0.3 + 0.1 +
+0.1 + 0.65 ns = 1.7 ns at the fast corner. Every entry, every macro clock pin and every port register
+is brought to within 0.06 ns of the latest entry's mean arrival, first on the placement estimate and
+again on the global routes (4.83 ns there at the slow corner in run F5). The expected register
+insertion delay is therefore 4.6 ns at the slow corner and 1.7 ns at the fast corner, and ``make
+clock-tree`` checks the routed block's mean against it with a margin of 15%, each corner on its own
+extraction. The top balances against these figures.
+
+Registers of one entry spread over their subtree: in run F5 the register arrivals spread over
+1.15 ns at the slow corner and 0.38 ns at the fast one. The latest register sits on an extractor
+leaf that takes 1.38 ns at ss (``clkbuf_leaf_41``, a quarter of the extractor's subtree), and the
+earliest was a lane 3 register that the tree builder left on a level-2 branch beside six leaf
+buffers; the post-route stage moves such a register to its nearest leaf.
 
 9.4 Resets
 ----------

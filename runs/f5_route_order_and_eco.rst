@@ -217,6 +217,9 @@ and it is signed off below as such.
 printed when this record was written (``runs/signoff/f5_signoff.txt``): the
 drc check was still running, and levels and goals had not printed, so the
 run has no verdict here and its figures are not in ``runs/signoff.csv``.
+DRC was then run on its own on the same GDS
+(``signoff run signoff/btk.toml --only drc``, ``runs/signoff/f5_drc.txt``):
+it passed, 3 of 3 items, in 3,324 s.
 
 .. list-table:: Runs F3 and F5 at sign-off
    :header-rows: 1
@@ -247,7 +250,7 @@ run has no verdict here and its figures are not in ``runs/signoff.csv``.
      - passed (0.55% worst drop)
    * - DRC
      - 0 faults
-     - not finished
+     - passed, 3 of 3 items (run on its own afterwards, ``runs/signoff/f5_drc.txt``)
 
 Hold closes because the hold repair on the kept global routes (346
 buffers) survives the second antenna round and detailed routing, and port

@@ -35,8 +35,13 @@ utilization-bad:
 # Clock tree
 # =============================================================================
 
-# $(call clock_tree,DB,CORNER,LOG): one corner of one database
-clock_tree = set -o pipefail; CLOCK_DB=$(1) CLOCK_CORNER=$(2) CLOCK_SPEF=$(SPEF) \
+# $(call clock_tree,DB,CORNER,LOG): one corner of one database, on SPEF, or
+# on SPEF_PREFIX_slow.spef and SPEF_PREFIX_fast.spef (the post-route stage's
+# extractions at the two corners) when SPEF_PREFIX is given, or else on the
+# placement estimate
+SPEF_PREFIX ?=
+clock_spef = $(if $(SPEF_PREFIX),$(SPEF_PREFIX)_$(1).spef,$(SPEF))
+clock_tree = set -o pipefail; CLOCK_DB=$(1) CLOCK_CORNER=$(2) CLOCK_SPEF=$(call clock_spef,$(2)) \
   $(OPENROAD) $(BTK_ROOT)/scripts/clock_tree.tcl 2>&1 | tee $(3) | grep -vE "^\[(INFO|WARNING)"
 
 clock-tree: DB ?= $(STAGE_DIR)/4_cts.odb

@@ -33,7 +33,7 @@ $(eval $(call revb_stage,revb_2_route,$(REVB_DIR)/revb_1_pins.odb,revb_route))
 $(eval $(call revb_stage,revb_final,$(REVB_DIR)/revb_2_route.odb,revb_finish))
 
 $(REVB_DIR)/revb_final.v $(REVB_DIR)/revb_final.def $(REVB_DIR)/revb_final.spef: $(REVB_DIR)/revb_final.odb
-$(REVB_DIR)/revb_frozen.toml: $(REVB_DIR)/revb_1_pins.odb
+$(REVB_DIR)/revb_frozen.toml: $(REVB_DIR)/revb_final.odb
 
 # The technology file finds its LEFs beside the DEF, so Revision B has its own
 # copy in its own folder. The base database stands for the views it was made

@@ -11,15 +11,15 @@ lanes accumulate the element samples against the tile's reference, a CORDIC
 extractor turns the finished sums into magnitude and phase, two Kalman engines
 update the tracks, and a formatter adds each element's calibration offset. The
 block is one flat level in sky130hd at 83.3 MHz with seven OpenRAM SRAMs.
-It is routed to GDS four times (runs F1, F2, F3 and F5) and is not signed
-off: the whole sign-off run on F5 leaves slew, capacitance, one clock pin's
-slew and one antenna net open, as listed below (section Status); setup and
-hold pass at every corner and mode. Revision B, the I/O ECO, has scripts and
-one development run on F1 only. RTL freeze is declared (section Status).
+It is routed to GDS five times (runs F1, F2, F3, F5 and F6) and is not
+signed off: the whole sign-off run on F6 ends SIGNOFF OPEN with slew and one
+antenna net open, as listed below (section Status); setup and hold pass at every corner
+and mode. Revision B, the I/O ECO, is built on F6's database (section
+Status). RTL freeze is declared (section Status).
 
 ![Layout](runs/layout.png)
 
-The picture shows the routed database of run F5 (`runs/README.md`) before
+The picture shows the routed database of run F6 (`runs/README.md`) before
 fill: four lane banks in the north row, the engine state banks and the
 calibration table in the south row, logic in red and flops in blue. `make picture` draws it.
 `runs/revb_pins.png` shows Revision B's south-edge pins on F1's database.
@@ -28,36 +28,37 @@ calibration table in the south row, logic in red and flops in blue. `make pictur
 
 The table below compares the specification's targets with the latest
 measurements. Sign-off figures come from the whole `signoff run --record` on
-run F5 as far as it had run when they were taken (drc, levels and goals had
-not printed; `runs/signoff/f5_signoff.txt`), made with the flow of commit c363fcd from an empty build folder, RTL with findings
-B1 and B2 of commit 0b43ac4, 8 threads in every stage (its final database is
-the routed database without the post-route ECO round, which stopped, see
-Status), at ss_100C_1v60 with 5% OCV and extracted parasitics unless a corner
-is named. Report excerpts are in `runs/signoff/`.
+run F6 (`runs/signoff/f6_signoff.txt`): stages up to detailed routing of run
+F5 (flow of commit c363fcd from an empty build folder, RTL with findings B1
+and B2 of commit 0b43ac4), then the post-route ECO stage and finishing of
+commit c0601c3 (flow files otherwise unchanged), 8 threads in every stage,
+at ss_100C_1v60 with 5% OCV and extracted parasitics unless a corner is
+named. Report excerpts are in `runs/signoff/`.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| clk_trk setup | 12.0 ns period, slack at least 0 | met at every corner and mode (`slack`: 36 of 36 items passed) | sign-off slack, F5 |
-| Hold, all corners and modes | slack at least 0 | met at every corner and mode; +0.091 ns worst by the flow's own extraction of the routed database (slow and fast corners) | sign-off slack, F5; `build/btk/reports/post_route.txt` |
-| Scan shift at 25 MHz | setup slack at least 0 | met (shift mode items of the same check) | sign-off slack, shift mode, F5 |
-| Port registers within the mean clock arrival | 0.5 ns (with macros) | met (`clocks`: 14 of 16 items passed, port skew among them) | sign-off clocks, F5 |
-| Clock pin slew at tt_025C_1v80 | 150 ps | 172.94 ps, 1 of 5,359 pins (`u_lane3/stored_sum[7]`) | sign-off clocks, F5 |
-| Slew and capacitance | 0.5 ns, Liberty capacitance | 448 pins over 0.5 ns at ss (worst the lane 0 bank's address pin, 5.86 ns), 185 at tt, 134 at ff; 2 SRAM output pins over capacitance (37.07 fF worst) | sign-off electrical, F5 |
-| Antenna | none | 1 net, clock net `clknet_leaf_8_u_extract/extract_clock` (met1 ratio 519.96 for 400) | sign-off antenna, F5 |
+| clk_trk setup | 12.0 ns period, slack at least 0 | met at every corner and mode (`slack`: 36 of 36 items passed); +0.109 ns by the flow's own extraction | sign-off slack, F6 |
+| Hold, all corners and modes | slack at least 0 | met at every corner and mode; +0.075 ns worst by the flow's own extraction (slow and fast corners) | sign-off slack, F6; `build/btk/reports/post_route.txt` |
+| Scan shift at 25 MHz | setup slack at least 0 | met (shift mode items of the same check) | sign-off slack, shift mode, F6 |
+| Port registers within the mean clock arrival | 0.5 ns (with macros) | met | sign-off clocks, F6 (16 of 16 items passed) |
+| Clock pin slew at tt_025C_1v80 | 150 ps | met (the one pin over it on F5, 172.94 ps, moved to a leaf by the post-route ECO) | sign-off clocks, F6 |
+| Slew | 0.5 ns | 504 pins over at ss (worst 1.795 ns, `track_element[0]` into the formatter and register file; 5.86 ns on F5), 145 at tt, 96 at ff; not met | sign-off electrical, F6 |
+| Capacitance | Liberty limits, SRAM outputs 27.56 fF | met (2 SRAM outputs over on F5, buffered at the pin) | sign-off electrical, F6 |
+| Antenna | none | 1 net, clock net `clknet_leaf_8_u_extract/extract_clock` (met1 ratio 519.58 for 400); not met | sign-off antenna, F6 |
 | update_cycles | at most 1,264 | 1,050 | bench workload run |
 | set_cycles | at most 80 | 73 | bench workload run |
 | latency_cycles | at most 32 | 26 | bench and `make latency` (RTL, run at F2's commit; RTL unchanged since) |
 | RTL line and branch coverage | 90% | 98.9% lines, 97.3% branches | sign-off coverage, commit a8e0e08 |
-| Utilization | 46% | 50.36% routed (cells and taps with macros, fill and decap left out) | `make utilization`, F5 |
-| Outline | frozen, die 4,467,700 to 4,512,600 um2 | core 3,623.88 x 1,210.40 um, die 3,644.12 x 1,232.16 um (4,490,139 um2) | F5, sign-off goals |
-| Scan chains | every flop, 7 + 1 chains, no SRAM access in shift | 5,359 flops, chains of 747 to 748 and 129, all flushed; every SRAM select at 1 | `make scan-shift`, F5 netlist |
-| Control outputs after reset | never unknown | known at every edge from the fifth after reset | `make reset-sim`, F5 netlist |
-| clk_trk insertion delay | 5.8 ns ss, 2.2 ns ff, within 15% (specification, section 9.3) | 4.64 ns ss, 1.83 ns ff (register mean): below the expected range, which was derived from run F2's tree before the gate drive buffers; not met | `make clock-tree`, F5 |
-| Register clock skew (own limit) | 300 ps | 1.15 ns ss, 0.60 ns ff with the final SPEF (min 4.03 ns at `u_lane3/stored_sum[7]`); all 12 macro clock pins within 0.5 ns of the register mean (worst +0.445 ns, lane 1 bank) | `make clock-tree`, F5 |
-| IR drop | 3% per rail | passed, 0.55% (9.8 mV) worst on VDD, fed at both ends of every met5 strap | sign-off ir, F5 |
-| DRC and LVS | clean | routing passed, LVS matched (SRAMs as the kit's black boxes) on F5; F5's DRC check had not finished when these figures were taken (F3: 0 faults) | sign-off routing and lvs, F5; drc, F3 |
-| Power (workload run) | | power check passed on F5, figure not taken from the unfinished run; 102.2 mW on F3 | sign-off power, F5 and F3 |
-| Revision B disturbed cells | at most 1,000, no flop added, tree unchanged | 175 on F5's database (20 added, 88 removed, 12 resized, 55 moved), no flop or clock-tree cell changed, only the 22 command pins moved; Revision B's sign-off was not run on F5 | `make eco-compare`, F5 (`runs/signoff/f5_revb_eco_compare.txt`) |
+| Utilization | 46% | 50.50% routed (cells and taps with macros, fill and decap left out) | `make utilization`, F6 |
+| Outline | frozen, die 4,467,700 to 4,512,600 um2 | core 3,623.88 x 1,210.40 um, die 3,644.12 x 1,232.16 um (4,490,139 um2) | F6, sign-off goals |
+| Scan chains | every flop, 7 + 1 chains, no SRAM access in shift | 5,359 flops, chains of 747 to 748 and 129, all flushed; every SRAM select at 1 | `make scan-shift`, F6 netlist |
+| Control outputs after reset | never unknown | known at every edge from the fifth after reset | `make reset-sim`, F6 netlist |
+| clk_trk insertion delay | 4.6 ns ss, 1.7 ns ff, within 15% (specification, section 9.3, derived from the tree's levels) | 4.62 ns ss, 1.68 ns ff (register mean, each corner on its own extraction) | `make clock-tree`, F6 |
+| Register clock skew (own limit) | 300 ps | 1.006 ns ss, 0.321 ns ff (latest: an extractor transport register on a slow leaf, 5.20 ns); all 12 macro clock pins within 0.5 ns of the register mean (worst +0.460 ns, lane 1 bank); not met | `make clock-tree`, F6 |
+| IR drop | 3% per rail | passed, fed at both ends of every met5 strap | sign-off ir, F6 |
+| DRC and LVS | clean | DRC passed (3 of 3 items), LVS matched (SRAMs as the kit's black boxes), routing passed | sign-off drc, lvs and routing, F6 |
+| Power (workload run) | | power check passed, 102.09 mW | sign-off power, F6 |
+| Revision B disturbed cells | at most 1,000, no flop added, tree unchanged | 197 on F6's database (42 added, 88 removed, 12 resized, 55 moved), no flop or clock-tree cell changed, only the 22 command pins moved (`runs/signoff/f6_revb_eco_compare.txt`); Revision B's sign-off on F6 not finished when this was written | `make eco-compare` |
 
 ## Status
 
@@ -83,26 +84,39 @@ multi-load clock gate, a branch of its own for the calibration table's
 south-facing clock pin and leaves of 24 registers to the tree, and runs the
 antenna repair on fresh global routes ahead of the clock balancing, which,
 with the electrical repair, then works on the routes so kept. On its routed
-database setup and hold pass at every corner and mode, and the port
-registers and all macro clock pins are within 0.5 ns of the register mean.
-Open, each in `signoff/pending` with its figure: slew (448 pins at ss, worst
-the lane banks' address pins) and capacitance (2 SRAM outputs), one clock
-pin at 172.94 ps at tt_025C_1v80, and one antenna net on an extractor clock
-leaf. The post-route ECO stage (`flow/post_route.tcl`), which repairs
-exactly these, stopped on RSZ-0074: after detailed routing some nets' stored
-global routes no longer reach a pin, and the resizer cannot estimate them.
-`make final` therefore fails at stage 5_3_eco as committed; run F5's final
-database was made from the routed database with `make -o
-build/btk/5_3_eco.odb final gds`. The own register skew limit (300 ps) and
-the insertion delay expected by the specification, section 9.3, are not
-met (1.15 ns and 4.64 ns at ss). The design is not signed off.
+database setup and hold pass at every corner and mode; its post-route ECO
+stage stopped on RSZ-0074.
 
-Revision B (`eco/`, `signoff/btk_revb.toml`) was built and judged on F1's
-database (`runs/rb_revision_b.rst`); on F5's it was built to GDS (`make revb`, 2,315 s) and compared with the base (175 disturbed cells, `make eco-compare` passed), but not signed off. On F2's database its detailed
-routing stopped on diagonal wires read from stored extended points
-(DRT-1010), and routing those nets again ended on DRT-0206. The hand-off
-views were built and read back on F1 only (`runs/handoff_readback.rst`).
-Release 1.0 is not made.
+Run F6 (`runs/f6_post_route_eco.rst`) is the post-route ECO stage of commit
+c0601c3 on F5's routed database, then finishing and the whole sign-off. The
+ECO now repairs on the placement estimate (the stored global routes missed
+11,256 pins after detailed routing), takes the wires off the changed nets
+before the incremental global route, buffers the SRAM outputs over
+capacitance and moves the one register clock pin over the slew limit to its
+nearest leaf. Setup, hold, port skew, clock-pin slew and capacitance pass at
+sign-off. Open, each in `signoff/pending` with its figure: slew (504 pins at
+ss, worst 1.795 ns, down from 5.86 ns; about half are antenna diodes added by
+the ECO's own antenna rounds after its electrical repair, and the worst are
+nets whose routes are far longer than their pins' distance) and one antenna
+net on an extractor clock leaf. The own register skew limit (300 ps) is not
+met (1.006 ns at ss; an extractor subtree). The ECO stage takes 4.3 hours on
+this machine (four detailed routes of the whole design), so a full rebuild
+to GDS takes about 8.5 hours. The design is not signed off.
+
+Revision B (`eco/`, `signoff/btk_revb.toml`, `runs/rb_revision_b.rst`) was
+built and judged on F1's database, and built on F5's and compared with it
+(175 disturbed cells, `make eco-compare` passed). Its sign-off on F5's
+database (`runs/signoff/f5_revb_signoff.txt`) failed on frozen, because the
+exception list named four cells that the route stage had given back their
+base size and place; the list is now written at the final stage from the
+cells that really differ, and Revision B was rebuilt on F6's database
+with it. It showed the base's open classes (slew, one antenna net, the clock
+pin since moved) and passed every other check but record, whose cell area
+differs from the last recorded Revision B run. On F6's database it is built
+(`make revb`, frozen exceptions 148 of 155 candidates) and compared with the
+base (197 disturbed cells, `make eco-compare` passed); its sign-off run was
+still going when this was written. The hand-off views of F6 (built and read
+back on F1 only, `runs/handoff_readback.rst`) and release 1.0 are not made.
 
 The design is one level: every unit is flattened into `btk`, and no unit is
 hardened as a partition of its own, so flat timing across a hierarchy of

@@ -15,9 +15,10 @@ the south. Two revisions are delivered. The base revision sends the phase comman
 Revision B moves them to the middle third of the south edge and widens two port budgets, and is
 otherwise the same routed design (interface specification, section 2).
 
-Figures in these notes come from the routed database of run F1 and from the hand-off views that
-``make handoff`` wrote from it, unless another run is named. They will change with the next routed
-database. Revision B figures are given where its database has been read.
+Figures in these notes come from the routed database of run F6 and from the hand-off views that
+``make handoff`` wrote from it and from Revision B's database built on it, unless another run is
+named. Run F6 is not signed off: slew and one antenna net are open (the block's README lists them),
+so these views are those of the best routed database, not of a signed-off one.
 
 2 Hand-off Views
 ================
@@ -66,23 +67,24 @@ that corner. The header of each file gives the arrivals that it uses.
 Pins are 1 um deep at the die edge. North and south pins are met2 (0.28 um wide, 2.76 um pitch), east
 and west pins are met3 (0.30 um wide, 2.72 um pitch). The table below gives each group's edge and span
 in run F1. A span on the north or south edge is the x range of the pin centres, and on the east or west
-edge the y range, both from the block's origin.
+edge the y range, both from the block's origin, read from each revision's abstract of run F6.
 
 .. table:: Pins by edge
 
-   ===================================================  =====  =================  ===================  ==================
-   Pins                                                 Count  Base revision      Revision B           Span in F1 (um)
-   ===================================================  =====  =================  ===================  ==================
-   ``smp_elem_i``, ``smp_elem_q``, slot k above lane k  64     north              north                442.3 to 3,201.8
-   other ``smp_*``, ``clk_trk``, ``rst_trk_n``          37     north, middle      north, middle        1,772.2 to 1,871.5
-   ``cmd_*``                                            22     east               south, middle third  542.3 to 599.4
-   ``cfg_*``, ``clk_cfg``, ``rst_cfg_n``                81     west               west                 462.1 to 679.7
-   ``scan_en``, ``test_mode``, ``scan_in``              10     south, west third  south, west third    601.9 to 626.8
-   ``scan_out``                                         8      south, east third  south, east third    3,020.6 to 3,039.9
-   ===================================================  =====  =================  ===================  ==================
+   ===================================================  =====  =================  ===================  ==================  ====================
+   Pins                                                 Count  Base revision      Revision B           Base span (um)      Revision B span (um)
+   ===================================================  =====  =================  ===================  ==================  ====================
+   ``smp_elem_i``, ``smp_elem_q``, slot k above lane k  64     north              north                442.3 to 3,201.8    442.3 to 3,201.8
+   other ``smp_*``, ``clk_trk``, ``rst_trk_n``          37     north, middle      north, middle        1,772.2 to 1,871.5  1,772.2 to 1,871.5
+   ``cmd_*``                                            22     east               south, middle third  542.3 to 599.4      1,481.9 to 2,159.5
+   ``cfg_*``, ``clk_cfg``, ``rst_cfg_n``                81     west               west                 462.1 to 679.7      462.1 to 679.7
+   ``scan_en``, ``test_mode``, ``scan_in``              10     south, west third  south, west third    601.9 to 626.8      601.9 to 626.8
+   ``scan_out``                                         8      south, east third  south, east third    3,020.6 to 3,039.9  3,020.6 to 3,039.9
+   ===================================================  =====  =================  ===================  ==================  ====================
 
-The Revision B command pins are placed by the ECO. Their exact positions are in Revision B's
-``btk.lef``, which the read-back holds to the middle third of the south edge.
+The Revision B command pins are placed by the ECO at the mouths of the two channels beside the
+calibration table, in the middle third of the south edge (1,214.7 to 2,429.4 um). Their exact
+positions are in Revision B's ``btk.lef``, which the read-back holds to that edge.
 
 3.2 Supply pins
 ---------------
@@ -100,27 +102,31 @@ views as pins without arcs.
 data with the block against the block's mean register arrival, since every port budget is counted from
 it.
 
-The table below gives, for run F1, the mean register arrival from an ideal edge at the clock pin, the
+The table below gives, for run F6, the mean register arrival from an ideal edge at the clock pin, the
 shortest and longest register arrival that the timing views carry (``min_clock_tree_path`` and
 ``max_clock_tree_path``, rising edge), and the mean that the hand-off SDC uses. Macros are left out of
 both means, which lie midway between early and late arrival with the 5% derates. The SDC mean also
 contains the delay of the SDC's ``sky130_fd_sc_hd__clkbuf_8`` driver into the clock pin.
 
-.. table:: Clock insertion delay, run F1
+.. table:: Clock insertion delay, run F6, base revision
 
    =======  ======  ========================  ===============  ===============  ========
    Clock    Corner  Mean from the pin (ns)    Shortest (ns)    Longest (ns)     SDC (ns)
    =======  ======  ========================  ===============  ===============  ========
-   clk_trk  ss      4.737                     4.144            5.751            5.245
-   clk_trk  tt      2.651                     2.338            3.200            2.925
-   clk_trk  ff      1.736                     1.559            2.062            1.909
-   clk_cfg  ss      0.761                     0.747            0.772            0.902
-   clk_cfg  tt      0.439                     0.431            0.446            0.516
-   clk_cfg  ff      0.300                     0.295            0.305            0.350
+   clk_trk  ss      4.564                     4.142            5.148            4.619
+   clk_trk  tt      2.537                     2.307            2.858            2.566
+   clk_trk  ff      1.661                     1.522            1.843            1.680
+   clk_cfg  ss      0.754                     0.741            0.766            0.889
+   clk_cfg  tt      0.436                     0.427            0.445            0.510
+   clk_cfg  ff      0.299                     0.292            0.305            0.347
    =======  ======  ========================  ===============  ===============  ========
 
-The clk_trk registers spread over 1.6 ns at ss in F1, because the tree was balanced on the placement
-estimate and not again on routed parasitics. This spread is one of the block's open items.
+Revision B's tree is frozen, and its views give the same figures within 1 ps where read (clk_trk at
+ss: 4.565, 4.142 and 5.147 ns). The specification (section 9.3) expects 4.6 ns at ss and 1.7 ns at ff
+within 15%, which the block's own check holds. The clk_trk registers spread over about 1 ns at ss
+(1.006 ns by the block's own check): the extractor's transport registers to lane 0 hang on a slow
+leaf. Setup and hold inside the block pass with this spread; the top sees it only through the
+shortest and longest arrivals above.
 
 5 Port Budgets
 ==============
@@ -165,16 +171,18 @@ below gives the minimum low time of each (interface specification, section 6.6).
 
 The 12.0 ns bound is a ``set_max_delay -ignore_clock_latency`` that starts at the pin. A timing model
 cannot hold it, so the views turn it into a setup check against the clock, which gives the reset pins
-up to 4.3 ns more slack at ss than the block's bound (run F1, section 9). The top must therefore bound
+up to 4.3 ns more slack at ss than the block's bound (run F1). The top must therefore bound
 the path from its reset source to each reset pin itself. Inside the block the pin to first stage path
-takes 1.00 ns for ``rst_trk_n`` and 0.67 ns for ``rst_cfg_n`` at ss in F1, without derates.
+took 1.00 ns for ``rst_trk_n`` and 0.67 ns for ``rst_cfg_n`` at ss in F1, without derates; this was
+not measured again on F6.
 
 7 Power
 =======
 
 The block has one supply, VDD and VSS, joined only through the met5 straps of section 3.2. The
 sign-off static drop took each strap as fed at both ends, 1 um inside the west and east edges, and each
-SRAM at 6 mW. With those feeds the worst drop was 0.56% (10.1 mV) in run F1, against the
+SRAM at 6 mW. With those feeds the worst drop was 0.55% (9.85 mV, beside the lane 1 and lane 2
+banks) in run F6, against the
 specification's 3% per rail. The top must therefore join every strap at both the west and the east edge,
 or run its own met5 straps across the block on the same pitch and offset, which the abstract allows.
 The top's own drop up to those points adds to the block's, so the two must share the 3%.
@@ -190,37 +198,38 @@ west and 10.88 um (four rows) north and south between its core and its edge, whi
 9 Read-back
 ===========
 
-Every view was read back once from the F1 database, for the base revision, as given below. The record
-of the run is kept with the runs.
+Every view of both revisions was read back once from the F6 databases by ``make handoff``, as given
+below. The record of the run is kept with the runs.
 
 .. table:: Read-back checks
 
    ===========  ===========================================================  ==========================
-   View         Check                                                        Result, run F1
+   View         Check                                                        Result, run F6
    ===========  ===========================================================  ==========================
    LEF          placed in a test top: class, size, every pin and its shape   pass
                 against the database, edges, obstructions, supply straps
    GDS          top cell, outline, every pin label inside its LEF pin, pin   pass
                 shapes, met5 only inside the supply straps
    SPEF         every driver with a load annotated, each corner              pass
-   SDC          port slack on the hand-off netlist and SPEF against the      within 0.4 ps
+   SDC          port slack on the hand-off netlist and SPEF against the      within 1.2 ps
                 mode SDC on the database, without derates, both modes
    Liberty      port slack of the view in the test top against the netlist   within 0.4 ps, reset pins
                 and SPEF, without derates or drivers                         left out
    netlist      read with the SPEF and SDC above                             pass
    ===========  ===========================================================  ==========================
 
-With the 5% derates applied, the hand-off SDC and the mode SDC differ by up to 262 ps at ss, because
+With the 5% derates applied, the hand-off SDC and the mode SDC differed by up to 262 ps at ss in run F1
+(not measured again on F6), because
 the mode SDC measures from the arrival of one register, which the derates move.
 
 10 Scan and Test
 ================
 
-Scan replaces every flop (5,359 in F1). The table below gives the chains. Shift runs both clocks at
+Scan replaces every flop (5,359 in F6). The table below gives the chains. Shift runs both clocks at
 25 MHz with ``scan_en`` and ``test_mode`` at 1 and both resets held at 1. ``scan_en`` and ``test_mode``
 must be 0 in function, and the timing views assume so.
 
-.. table:: Scan chains, run F1
+.. table:: Scan chains, run F6
 
    ======  =================================  =======  ==========
    Chain   Pins                               Clock    Flops
@@ -238,7 +247,7 @@ test the host must reset both domains and write all 256 calibration words again 
 =======================
 
 The SRAMs have only a typical view, which the block times at every corner with an extra 10% derate.
-The internal setup and hold figures of the block, the power (105.3 mW in F1, 55.9 mW of it in the SRAMs)
+The internal setup and hold figures of the block, the power (102.1 mW in F6, 53.9 mW of it in the SRAMs)
 and the SRAMs' share of the static drop rest on it and are estimates. The port arcs of the timing views
 and the insertion delays of section 4 run through no SRAM, since every input is captured in a flop at its
 pin and every output comes straight from a flop. The means leave the SRAM clock pins out.

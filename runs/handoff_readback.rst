@@ -172,3 +172,36 @@ faults put in:
 * The GDS was not run through DRC or LVS here. Both are sign-off checks, and F1's sign-off run passed
   them on the same GDS.
 * Slack with derates was recorded but not judged.
+
+
+H2: hand-off views of F6, both revisions
+========================================
+
+``make handoff`` wrote and read back the views of the base revision from run F6's final database
+and of Revision B from its database built on F6 (``build/handoff/base`` and ``build/handoff/revb``,
+two threads a session and three sessions at a time, about 16 minutes for both beside Revision B's
+sign-off run). Every check of both revisions passed (60 pass lines, no FAIL); the figures below are
+the worst of each kind, read from ``build/handoff/*/check/``.
+
+.. list-table:: Read-back of run F6, worst difference from the block
+   :header-rows: 1
+
+   * - View
+     - Base revision
+     - Revision B
+   * - LEF in a test top (size, 224 pins, edges, obstructions li1 to met4, met5 open, 44 VDD and 45 VSS straps)
+     - pass
+     - pass, 22 command pins on the south edge, 0 off their edge
+   * - GDS (top cell, outline, 224 labels inside their pins, 8,204 met5 shapes inside the straps)
+     - pass
+     - pass
+   * - SDC, both modes, port slack without derates, 5 ps
+     - 1.2 ps at ss, 0.9 ps at tt
+     - 1.2 ps at ss, 0.9 ps at tt
+   * - Liberty in the test top, port slack, 5 ps, reset pins left out
+     - 0.4 ps at ss, 0.3 ps at tt and ff
+     - 0.4 ps at ss, 0.3 ps at tt and ff
+
+The hand-off SDC's mean clk_trk arrival, with the SDC's clock driver, is 4.619 ns at ss, 2.566 ns at
+tt and 1.680 ns at ff on the base revision; ``doc/integration.rst``, section 4, gives the rest.
+``make handoff-check-bad`` was not run again on F6.

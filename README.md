@@ -22,7 +22,7 @@ Status). RTL freeze is declared (section Status).
 The picture shows the routed database of run F6 (`runs/README.md`) before
 fill: four lane banks in the north row, the engine state banks and the
 calibration table in the south row, logic in red and flops in blue. `make picture` draws it.
-`runs/revb_pins.png` shows Revision B's south-edge pins on F1's database.
+`runs/revb_pins.png` shows Revision B's south-edge pins and command routes on F6's database (`make revb-picture`).
 
 ## Targets and results
 

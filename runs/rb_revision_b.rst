@@ -214,3 +214,54 @@ the removed repeaters, the diode numbering and every figure above may change
 there. The sign-off's own slack of the command ports was not read out port by
 port. ``revb_finish.tcl`` extracts with the platform's rules as the base
 revision's finishing stage of F1 did.
+
+
+6. Runs on F5 and F6
+====================
+
+On run F5's final database (``make revb``: revb_1_pins 75 s, revb_2_route
+2,059 s, revb_final 153 s) Revision B disturbed 175 standard cells (20
+added, 88 removed, 12 resized, 55 moved; ``make eco-compare`` passed,
+``runs/signoff/f5_revb_eco_compare.txt``). Its sign-off run
+(``signoff run signoff/btk_revb.toml``, without ``--record``;
+``runs/signoff/f5_revb_signoff.txt``) ended ``SIGNOFF FAIL`` with 26 checks
+passed (DRC and LVS among them). Besides the base revision's open classes
+(slew, the one antenna net, one clock pin), which had no ``btk_revb`` rows
+in ``signoff/pending``, it failed:
+
+- frozen: ``fail listed: 4 frozen.except names that match no change:
+  wire4766, wire4761, wire4746, wire4721``. The pin stage listed the first
+  buffers whose size or place it had changed; the route stage's repair then
+  gave these four their base master and place again. The exceptions are
+  now written by the final stage (``eco/revb_finish.tcl``) from the pin
+  stage's candidates (``revb_frozen_candidates.tcl``: the moved pins, and
+  each repeater and buffer of the command nets with its base place), taking
+  only cells that are gone or differ from the base in the final database.
+  Any other cell that differs is not listed, so the check still sees it.
+- record: the cell area differed from the last recorded Revision B run.
+
+On run F6's final database (``make revb THREADS=6``: revb_1_pins 85 s,
+revb_2_route 2,738 s beside the base sign-off, revb_final 120 s) the ECO
+routed 78 nets again, and ``make eco-compare`` passed with 197 disturbed cells (42
+added, 88 removed, 12 resized, 55 moved; no flop, clock-tree cell or macro
+changed; the 22 command pins the only pins moved;
+``runs/signoff/f6_revb_eco_compare.txt``). ``make revb-sdc-check`` passed,
+and ``runs/revb_pins.png`` is redrawn from this database. The final stage's
+own report, at the slow corner with the slow extraction only, read setup
++0.11 ns and hold -0.01 ns; sign-off times each corner on its own.
+
+A first sign-off run on this database (stopped after 25 checks, before
+drc and lvs; ``runs/signoff/f6_revb_signoff_first.txt``) still failed
+frozen: ``fail listed: 3 frozen.except names that match no change:
+wire4766, wire4746, wire4721``. The final stage had listed 148 of its 155
+candidates, among them these three first buffers, which the ECO resized in
+place; ``make eco-compare`` counts them as resized, and the frozen check
+counts a cell that kept its place as unchanged. The final stage now lists
+only cells that are gone or moved (145 of 155); the database it writes is
+the same (``make eco-compare`` gives the same report). The other checks of
+that first run matched the base: slew 502 / 145 / 96 pins at ss / tt / ff
+(worst 1.798 ns on ``track_element[0]``), the one antenna net (ratio 438.73
+here, 519.58 in the base), and slack, clocks, equiv, gatesim, routing and
+rtl passed.
+
+REVB_SIGNOFF

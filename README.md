@@ -115,8 +115,11 @@ pin since moved) and passed every other check but record, whose cell area
 differs from the last recorded Revision B run. On F6's database it is built
 (`make revb`, frozen exceptions 148 of 155 candidates) and compared with the
 base (197 disturbed cells, `make eco-compare` passed); its sign-off run was
-still going when this was written. The hand-off views of F6 (built and read
-back on F1 only, `runs/handoff_readback.rst`) and release 1.0 are not made.
+still going when this was written. `make handoff` wrote the views of both
+revisions from F6 and read every one back (`runs/handoff_readback.rst`,
+section H2); `doc/integration.rst` gives their figures. Release 1.0 is not
+made: the base is not signed off, and no clean checkout's `make signoff` has
+been run (a full rebuild takes about 8.5 hours here).
 
 The design is one level: every unit is flattened into `btk`, and no unit is
 hardened as a partition of its own, so flat timing across a hierarchy of

@@ -249,7 +249,9 @@ none, and the test or run that covers it.
      - The specification, section 9.3, gives the tree's levels and its expected insertion delay per
        corner, which ``make clock-tree`` checks. Port registers and macro clock pins are balanced to
        the latest trunk entry in the tree stage and again on the global routes.
-     - run F2: ``make clock-tree`` and the sign-off clocks check (``runs/f2_closure.rst``)
+     - run F2: ``make clock-tree`` and the sign-off clocks check (``runs/f2_closure.rst``); the
+       expectation derived again from the levels of run F5's tree (4.6 ns ss, 1.7 ns ff), met by
+       run F6 (``runs/f6_post_route_eco.rst``, section 3), whose port skew passes at sign-off
    * - B7
      - A buffer at every SRAM pin would not fix the slew misses of run F1, most of which were on short
        nets with X1 drivers and on nets loaded by antenna diodes, and would add cells to passing nets.

@@ -790,6 +790,17 @@ so their rings are joined from met5. The met5 straps run east to west on the chi
 offset and are the block's supply pins. The static drop is at most 3% on each rail, with each memory
 taken as 6 mW.
 
+11.4 Revision B
+---------------
+
+Revision B keeps the base floorplan, the macros, the clock tree and every pin but the 22 command
+pins, which move from the east edge to the middle third of the south edge (1,214.7 to 2,429.4 um
+from the west edge). They stand in two groups at the mouths of the two channels beside the
+calibration table, not under it: 12 pins from 1,481.9 to 1,512.2 um and 10 from 2,134.6 to 2,159.5 um
+in run F6. The command nets run from
+the formatter in the central strip down those channels and through the south strip; the ECO
+repairs and routes again only the nets that it disturbs.
+
 
 12 Timing Budgets
 =================

@@ -264,4 +264,9 @@ that first run matched the base: slew 502 / 145 / 96 pins at ss / tt / ff
 here, 519.58 in the base), and slack, clocks, equiv, gatesim, routing and
 rtl passed.
 
-REVB_SIGNOFF
+The sign-off run on the database so made (``signoff run
+signoff/btk_revb.toml --record -j 10``, ``runs/signoff/f6_revb_signoff.txt``)
+passed frozen (8 of 8 items), slack at every corner and mode, clocks, equiv,
+gatesim, routing, LVS and the eco_cells goal; antenna and electrical are
+open on the base's figures (``btk_revb`` rows in ``signoff/pending``); drc:
+PASS (3 of 3 items passed). Verdict: SIGNOFF OPEN btk_revb (not signed off): 28 passed; open: antenna, electrical; not applicable: rebuilt, levels, faults, record.

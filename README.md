@@ -58,7 +58,7 @@ named. Report excerpts are in `runs/signoff/`.
 | IR drop | 3% per rail | passed, fed at both ends of every met5 strap | sign-off ir, F6 |
 | DRC and LVS | clean | DRC passed (3 of 3 items), LVS matched (SRAMs as the kit's black boxes), routing passed | sign-off drc, lvs and routing, F6 |
 | Power (workload run) | | power check passed, 102.09 mW | sign-off power, F6 |
-| Revision B disturbed cells | at most 1,000, no flop added, tree unchanged | 197 on F6's database (42 added, 88 removed, 12 resized, 55 moved), no flop or clock-tree cell changed, only the 22 command pins moved (`runs/signoff/f6_revb_eco_compare.txt`); Revision B's sign-off on F6 not finished when this was written | `make eco-compare` |
+| Revision B disturbed cells | at most 1,000, no flop added, tree unchanged | 197 on F6's database (42 added, 88 removed, 12 resized, 55 moved), no flop or clock-tree cell changed, only the 22 command pins moved (`runs/signoff/f6_revb_eco_compare.txt`); Revision B's sign-off on F6: frozen passed, only the base's slew and antenna net open | `make eco-compare` |
 
 ## Status
 
@@ -114,8 +114,10 @@ with it. It showed the base's open classes (slew, one antenna net, the clock
 pin since moved) and passed every other check but record, whose cell area
 differs from the last recorded Revision B run. On F6's database it is built
 (`make revb`, frozen exceptions 148 of 155 candidates) and compared with the
-base (197 disturbed cells, `make eco-compare` passed); its sign-off run was
-still going when this was written. `make handoff` wrote the views of both
+base (197 disturbed cells, `make eco-compare` passed); its sign-off run
+(`runs/signoff/f6_revb_signoff.txt`) passes frozen, slack, clocks, LVS and
+the eco_cells goal, with the base's slew and antenna net open; drc: PASS (3 of 3 items passed);
+verdict: SIGNOFF OPEN btk_revb (not signed off): 28 passed; open: antenna, electrical; not applicable: rebuilt, levels, faults, record. `make handoff` wrote the views of both
 revisions from F6 and read every one back (`runs/handoff_readback.rst`,
 section H2); `doc/integration.rst` gives their figures. Release 1.0 is not
 made: the base is not signed off, and no clean checkout's `make signoff` has

@@ -107,19 +107,22 @@ $(eval $(call stage,5_0_balance,5_0_antennas.odb,clock_route_balance))
 $(eval $(call stage,5_1_grt,5_0_balance.odb,global_route))
 $(eval $(call stage,5_2_route,5_1_grt.odb,detail_route))
 $(eval $(call stage,5_3_eco,5_2_route.odb,post_route))
-$(eval $(call stage,6_final,5_3_eco.odb,finish))
+$(eval $(call stage,5_4_electrical,5_3_eco.odb,electrical_repair))
+$(eval $(call stage,6_final,5_4_electrical.odb,finish))
 
 $(STAGE_DIR)/4_cts.odb $(STAGE_DIR)/5_0_antennas.odb $(STAGE_DIR)/5_0_balance.odb $(STAGE_DIR)/5_1_grt.odb $(STAGE_DIR)/5_2_route.odb $(STAGE_DIR)/5_3_eco.odb \
-  $(STAGE_DIR)/6_final.odb: $(call sig,$(BACK_END))
+  $(STAGE_DIR)/5_4_electrical.odb $(STAGE_DIR)/6_final.odb: $(call sig,$(BACK_END))
 
-# The post-route stage extracts in sessions of flow/extract.tcl
-$(STAGE_DIR)/5_3_eco.odb: $(call sig,$(FLOW_DIR)/extract.tcl)
+# The repair stages on the routes share flow/route_eco.tcl and extract in
+# sessions of flow/extract.tcl
+$(STAGE_DIR)/5_3_eco.odb $(STAGE_DIR)/5_4_electrical.odb: $(call sig,$(FLOW_DIR)/extract.tcl $(FLOW_DIR)/route_eco.tcl)
 
-.PHONY: cts grt route eco final gds
+.PHONY: cts grt route eco electrical final gds
 cts: $(STAGE_DIR)/4_cts.odb
 grt: $(STAGE_DIR)/5_1_grt.odb
 route: $(STAGE_DIR)/5_2_route.odb
 eco: $(STAGE_DIR)/5_3_eco.odb
+electrical: $(STAGE_DIR)/5_4_electrical.odb
 final: $(STAGE_DIR)/6_final.odb
 gds: $(STAGE_DIR)/6_final.gds
 

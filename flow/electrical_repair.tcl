@@ -41,7 +41,8 @@ set ::eco_title Electrical
 source $::env(FLOW_DIR)/route_eco.tcl
 
 # Settings, each overridable from the environment:
-#   ELECTRICAL_ROUNDS         repair rounds at most
+#   ELECTRICAL_ROUNDS         repair rounds at most (one: a round on this
+#                             database takes about two hours here)
 #   ELECTRICAL_TRIGGER        nets with a pin over this slew (ns) at either
 #                             corner are repaired; a tenth under the limit,
 #                             since rerouted nets come out longer or shorter
@@ -55,7 +56,7 @@ source $::env(FLOW_DIR)/route_eco.tcl
 #                             at its own pin gets a repeater halfway
 #   ELECTRICAL_STAGE_SLACK    a net under the limit gets a repeater or a split
 #                             only where its setup slack (ns) is over this
-foreach {name value} {ELECTRICAL_ROUNDS 3 ELECTRICAL_TRIGGER 0.45 ELECTRICAL_TARGET 0.40
+foreach {name value} {ELECTRICAL_ROUNDS 1 ELECTRICAL_TRIGGER 0.45 ELECTRICAL_TARGET 0.40
                       ELECTRICAL_CLOCK_LOAD 0.25 ELECTRICAL_BUFFER_LOAD 0.22
                       ELECTRICAL_GROUP_SPREAD 250 ELECTRICAL_REPEATER_REACH 150 ELECTRICAL_STAGE_SLACK 1.0
                       POST_ROUTE_HOLD_SLACK_MARGIN 0.05} {
@@ -201,17 +202,38 @@ proc new_name {kind} {
 }
 
 # Diodes on a net whose wires will be rebuilt: the antenna repair after the
-# new routes adds the ones that the new wires need
+# new routes adds the ones that the new wires need. They are only
+# disconnected here and taken out after the round's last route: the antenna
+# repair of the same session crashed (signal 11 in RepairAntennas::setDiodeLoc)
+# after diodes had been destroyed while its incremental global routing was
+# open.
+set ::floating_diodes {}
 proc remove_diodes {net} {
   set removed 0
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
     if {[is_diode $inst]} {
-      odb::dbInst_destroy $inst
+      $iterm disconnect
+      lappend ::floating_diodes $inst
       incr removed
     }
   }
   return $removed
+}
+
+proc destroy_floating_diodes {} {
+  set count 0
+  foreach inst $::floating_diodes {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
+        error "diode [$inst getName] was connected again"
+      }
+    }
+    odb::dbInst_destroy $inst
+    incr count
+  }
+  set ::floating_diodes {}
+  return $count
 }
 
 proc count_diodes {net} {
@@ -705,6 +727,7 @@ for {set round 1} {$round <= $::env(ELECTRICAL_ROUNDS) && $previous > 0} {incr r
   puts "Round $round: [llength $changed_cells] cells new, resized or moved; $rerouted nets to route again"
   route_and_repair_antennas $route_options $drc_report $::env(STAGE_DIR)/5_4_electrical_failed.odb $round
 
+  puts "Round $round: [destroy_floating_diodes] disconnected diodes taken out"
   set round_db $::env(STAGE_DIR)/5_4_electrical_round$round.odb
   write_db $round_db
   extract_corners $round_db

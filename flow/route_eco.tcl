@@ -238,6 +238,20 @@ proc reroute_nets {names report} {
   return $rerouted
 }
 
+# Signal nets named in a router violation report
+proc violation_nets {report} {
+  set block [ord::get_db_block]
+  set names {}
+  foreach {match name} [regexp -all -inline {net:(\S+)} [read_report $report]] {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    if {$name ni $names} {
+      lappend names $name
+    }
+  }
+  return $names
+}
+
 # Detailed routes of the nets without wires and antenna repair, each antenna
 # round followed by the router. Stops with the database written under
 # _failed on router violations or unrouted nets.
@@ -252,6 +266,18 @@ proc route_and_repair_antennas {route_options drc_report failed_db round} {
   }
 
   set drc_count [regexp -all {violation type:} [read_report $drc_report]]
+  # Violations the router could not clear in its own iterations: the nets
+  # named in them lose their wires and are routed again, twice at most
+  for {set cleanup 1} {$cleanup <= 2 && $drc_count > 0} {incr cleanup} {
+    set names [violation_nets $drc_report]
+    puts "Round $round: $drc_count router violations; cleanup $cleanup routes again: $names"
+    if {![llength $names]} break
+    global_route -start_incremental
+    reroute_nets $names [file rootname $drc_report]_cleanup$cleanup.rpt
+    file delete -force $drc_report
+    detailed_route {*}$route_options
+    set drc_count [regexp -all {violation type:} [read_report $drc_report]]
+  }
   puts "Round $round: $drc_count router violations"
   if {$drc_count > 0} {
     write_db $failed_db

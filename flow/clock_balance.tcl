@@ -364,7 +364,16 @@ proc port_register_pins {} {
       lappend pins {*}[register_before $net 0]
     }
   }
-  return [lsort -unique $pins]
+  # Duplicates out in the database's order: sorting the handles would order
+  # them by memory address, which differs from run to run; a clean rebuild
+  # then placed and named the balancing delay cells differently from run F5
+  set unique {}
+  foreach pin $pins {
+    if {$pin ni $unique} {
+      lappend unique $pin
+    }
+  }
+  return $unique
 }
 
 # Trunk buffers of clk_trk, by name, and the entries below them

@@ -74,6 +74,11 @@ proc remove_delay_cell {inst} {
 estimate_parasitics -global_routing
 set target [latest_entry $sinks]
 for {set round 0} {$round < 5} {incr round} {
+  # A delay cell shortened by swapMaster in the round before leaves the
+  # parasitics in a state that only a placement estimate clears: without it
+  # the next insert_buffer stopped on EST-0104 in a clean rebuild whose third
+  # round followed a shortening (the estimate on global routes alone does not)
+  estimate_parasitics -placement
   estimate_parasitics -global_routing
   set changed [balance_round $sinks clock_delay_grt $target $followers]
   global_route -start_incremental

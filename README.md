@@ -145,7 +145,7 @@ The whole flow and the sign-off are separate targets:
 | Target | Result |
 |---|---|
 | `make place` | placed and stitched database, `build/btk/3_place.odb` |
-| `make cts`, `make grt`, `make route`, `make eco`, `make final` | clock trees and repair, balancing and global routes with repair, detailed routes, post-route figures, fill with the final netlist and SPEF |
+| `make cts`, `make grt`, `make route`, `make eco`, `make electrical`, `make final` | clock trees and repair, balancing and global routes with repair, detailed routes, post-route repair on the placement estimate, slew and antenna repair chosen on the extraction (stage 5_4_electrical), fill with the final netlist and SPEF |
 | `make gds` | `build/btk/6_final.gds` with the SRAM layouts merged |
 | `make handoff` | per revision in `build/handoff/base` and `build/handoff/revb`: GDS, netlist, SPEF and standalone SDC per corner, abstract LEF, Liberty at ss, tt and ff, each read back |
 | `make revb` | Revision B from the routed base database, in `build/revb/` |

@@ -123,6 +123,16 @@ section H2); `doc/integration.rst` gives their figures. Release 1.0 is not
 made: the base is not signed off, and no clean checkout's `make signoff` has
 been run (a full rebuild takes about 8.5 hours here).
 
+A clean clone's `make signoff` (run C2, `runs/c2_clean_rebuild.rst`),
+started as the release run, matched run F5 byte for byte up to detailed
+placement and then diverged at the clock tree: the balancing ordered the port
+registers by the memory address of their handles, and a later balancing round
+stopped on EST-0104. Both are fixed in commit 24cea2f, after which two runs of
+the clock tree stage wrote identical databases. Runs F5 to F7 were built with
+the old order, so no rebuild from the present flow gives their databases; the
+release run builds its own; it was in stage 5_2 (detailed routing) when this
+was written.
+
 The design is one level: every unit is flattened into `btk`, and no unit is
 hardened as a partition of its own, so flat timing across a hierarchy of
 partitions does not apply. Sign-off times the whole block flat.

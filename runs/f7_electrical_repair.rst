@@ -1,0 +1,147 @@
+.. ---------------------------------------------------------------------------
+.. f7_electrical_repair.rst: slew and antenna repair on the extraction
+.. ---------------------------------------------------------------------------
+
+==========================================================
+F7: slew and antenna repair chosen on the extraction
+==========================================================
+
+Run F7 is the new stage 5_4_electrical (``flow/electrical_repair.tcl``,
+commit 87f3faa) and the stages after it, on run F6's post-route database;
+every stage up to 5_3_eco is F6's (stages to detailed routing of run F5,
+stage 5_3_eco of commit c0601c3). Figures are at ss_100C_1v60 with 5% OCV
+unless a corner is named. Sections 3 to 6 give the results.
+
+F6's ``5_3_eco.odb`` itself was lost in this build folder before the run: a
+``make electrical`` whose ``-o`` named the database by a relative path, which
+make does not match to the stage's absolute target, started stage 5_3 again
+and its first write replaced the file. It was rebuilt from F6's
+``6_final.odb`` by taking out what the finishing stage adds, which is only
+fill: 206,358 decap and fill cells and 847,788 metal fill shapes
+(``6_final.odb`` holds no other change, and stage 5_2's database has no
+decap or fill cell). The rebuilt database has 120,327 cells, as F6's, and the
+new stage's first extraction of it gives F6's post-route figures to the
+digit: slew 501 pins at the slow corner and 96 at the fast one, capacitance
+0, setup +0.109 ns, hold +0.075 ns, one antenna net, 4,048 diodes
+(``build/btk/logs/5_4_electrical.log``, line "Electrical routed").
+
+1. Causes
+=========
+
+The flow's extraction of F6's post-route database (the kit's max rules at
+the slow corner, as sign-off extracts) read 37 nets over the 0.5 ns limit at
+the slow corner; sign-off counted 504 pins on them, since each diode on a
+slow net is a pin of its own. By what each net is (``nets.tsv`` of the
+study: driver, its slew at its own pin, the worst load's, loads, diodes,
+capacitance, routed wire and the pins' spread):
+
+Clock tree above the leaves, 16 nets
+  A ``clkbuf_16`` drives 0.35 to 0.68 pF: the level-1 and level-2 nets of
+  the lane, engine and extractor subtrees and the central and north trunks.
+  The buffer's own output is at 0.50 to 0.96 ns, since a ``clkbuf_16`` at
+  ss_100C_1v60 reaches 0.5 ns at about 0.32 pF (Liberty table), and long
+  wires add up to 0.55 ns more (``clknet_2_0_0_u_extract``: 2,991 um of
+  wire, 1,028 of it on met4, between ten leaf buffers 1,344 um apart; 0.96
+  ns at the buffer, 1.51 at the far leaf). The clock check passes: the
+  register pins hang on the leaves, which restore the edge.
+
+Long data nets that carry the antenna rounds' diodes
+  The lane address bus and the calibration table's data inputs: a
+  ``buf_8`` or ``buf_16`` into 0.19 to 0.54 pF of wire with 11 to 55 diodes
+  (``lane_read_address[7]``: 2,655 um of wire over four lanes 1,685 um
+  apart, 36 diodes, 1.34 ns). The calibration table's ``din0`` pins face
+  the south edge, so their nets run down the channel beside the table and
+  back under it; 55 diodes sit on each of three of them.
+
+Routed detours
+  ``track_element[0]``: a ``buf_4`` drives two pins 422 um away through
+  1,983 um of wire (790 um of met1, 1,024 um of met2), 0.32 pF; the buffer
+  is at 1.34 ns and the loads at 1.80 ns, the worst pin of the design. With
+  a ``buf_16`` in its place the loads still read 1.19 ns on the same
+  extraction: the wire's resistance, not the driver, sets the slew.
+
+Tie cells
+  ``u_engine0/_07919_``: one ``conb_1`` drives the engine 0 bank's four
+  ``wmask0`` pins and its ``csb1`` pin 600 um apart, with 44 diodes
+  (0.79 ns).
+
+Weak gates
+  ``o21ai_0``, ``inv_1`` and ``nand4_2`` into 8 to 42 fF (0.50 to 0.64 ns).
+
+The antenna net
+  ``clknet_leaf_8_u_extract/extract_clock`` reaches the clock pin of
+  ``x_out[20]`` through a met1 run of side-area ratio 519.58 (limit 400).
+  Six diodes had been added to the net over six antenna rounds, each placed
+  where the router then joined it to the net on met2, so none protected
+  that met1 run. The leaf's pins lie in two groups 120 um apart (x = 1,820
+  to 1,890 um and x = 2,010 um); the run joins them.
+
+2. The stage
+============
+
+``flow/electrical_repair.tcl`` reads the post-route database, extracts it
+in a session of its own (as stage 5_3) and, in each round:
+
+- lists the nets with a pin over 0.45 ns at either corner on the
+  extraction (a tenth under the limit, since rerouted nets come out longer
+  or shorter), worst first;
+- repairs each by kind: a clock buffer is copied beside itself and the
+  loads are split by direction from it, about 0.25 pF a buffer; a data net
+  first gets its driver resized, each size tried on the extraction itself
+  (``replace_cell`` keeps the net's extracted parasitics), until its loads
+  are under 0.40 ns; if that is not enough, a group of pins farther than
+  150 um gets a ``buf_8`` halfway (moved off a macro to the side that splits
+  the way round it most evenly, for the table's ``din0`` pins the channel
+  beside it), and spread pins get copies of their buffer (after a
+  ``buf_16`` added behind a logic driver) with the loads split by
+  direction; a tie cell's pins get one tie cell per 40 um group; a net
+  still under the limit gets a new stage only where its setup slack exceeds
+  1 ns; every net whose wires are rebuilt loses its diodes, and the antenna
+  repair after routing adds the ones that the new wires need;
+- gives the antenna net's far group (the pins within 30 um of the ones over
+  the ratio) a copy of the leaf buffer placed among them, and takes off the
+  net's six diodes;
+- repairs hold (margin 0.05 ns) on the extraction, with the new nets on the
+  placement estimate, and setup only where it fails;
+- legalizes only new and resized cells, reroutes only the nets it changed,
+  runs up to three antenna rounds each followed by the router, extracts,
+  and keeps the round with the fewest violations.
+
+Resizer commands (``insert_buffer``) wait until every resizing of the round
+is done and the extraction is read once more: ``replace_cell`` leaves the
+parasitics in a state that stops the next resizer command (EST-0104, seen
+on the first try), and database edits (copies, ties, diode removal) come
+last for the same reason.
+
+3. Runs of the stage
+====================
+
+First run, commit 87f3faa
+  Rerouted its 919 changed nets clean (21 iterations, 1 h 29 min), then
+  stopped in the first antenna repair with signal 11 in
+  ``RepairAntennas::setDiodeLoc``: the stage had destroyed 600 diodes while
+  the incremental global routing was open. Diodes are now disconnected and
+  destroyed only after the round's last route, and the stage runs one round
+  (commit 497388e), since a round takes about two hours here.
+
+Second run, commit 497388e (``build/btk/logs/5_4_electrical.log``)
+  The extraction of F6's post-route database listed 82 nets over 0.45 ns.
+  By kind: 19 clock buffers copied (2 or 3 ways), 26 repeaters halfway, 25
+  weak drivers resized whose loads then read 0.25 to 0.40 ns on the same
+  extraction, 4 buffer drivers copied (two of them behind a new buffer after
+  a flop), 2 tie cells split, 6 nets left as they were (their pins within
+  150 um of a driver that is already the largest of its kind), and the
+  extractor's antenna leaf split (3 of its 14 loads to a copy of the leaf
+  buffer among them); 613 diodes came off 52 nets. Hold repair then found
+  386 endpoints, mostly scan data inputs (SCD) of the lanes and engines at up
+  to -1.14 ns, judged on the extraction with the new nets on the placement
+  estimate, and added 377 hold buffers. In all 474 cells were new, resized
+  or moved and 957 nets were routed again: the router reached 0 violations
+  in 1 h 47 min. The first antenna round found 38 nets and added 126 diodes;
+  its route stood at one met2 spacing violation after 17 iterations when
+  this was written, in the stubborn-tile iterations that the router repeats
+  up to its 64th.
+
+The stage's results, the finishing, sign-off and the own checks on its
+database were not reached when this was written; F6's figures stand in the
+README and in ``signoff/pending`` until they are.

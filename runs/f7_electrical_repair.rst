@@ -132,7 +132,7 @@ Second run, commit 497388e (``build/btk/logs/5_4_electrical.log``)
   a flop), 2 tie cells split, 6 nets left as they were (their pins within
   150 um of a driver that is already the largest of its kind), and the
   extractor's antenna leaf split (3 of its 14 loads to a copy of the leaf
-  buffer among them); 613 diodes came off 52 nets. Hold repair then found
+  buffer among them); 653 diodes came off 30 nets. Hold repair then found
   386 endpoints, mostly scan data inputs (SCD) of the lanes and engines at up
   to -1.14 ns, judged on the extraction with the new nets on the placement
   estimate, and added 377 hold buffers. In all 474 cells were new, resized

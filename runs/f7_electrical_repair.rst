@@ -7,10 +7,11 @@ F7: slew and antenna repair chosen on the extraction
 ==========================================================
 
 Run F7 is the new stage 5_4_electrical (``flow/electrical_repair.tcl``,
-commit 87f3faa) and the stages after it, on run F6's post-route database;
+commits 87f3faa and 497388e), on run F6's post-route database;
 every stage up to 5_3_eco is F6's (stages to detailed routing of run F5,
 stage 5_3_eco of commit c0601c3). Figures are at ss_100C_1v60 with 5% OCV
-unless a corner is named. Sections 3 to 6 give the results.
+unless a corner is named. Section 4 gives the results and section 5 why
+the round broke hold.
 
 F6's ``5_3_eco.odb`` itself was lost in this build folder before the run: a
 ``make electrical`` whose ``-o`` named the database by a relative path, which
@@ -138,10 +139,73 @@ Second run, commit 497388e (``build/btk/logs/5_4_electrical.log``)
   estimate, and added 377 hold buffers. In all 474 cells were new, resized
   or moved and 957 nets were routed again: the router reached 0 violations
   in 1 h 47 min. The first antenna round found 38 nets and added 126 diodes;
-  its route stood at one met2 spacing violation after 17 iterations when
-  this was written, in the stubborn-tile iterations that the router repeats
-  up to its 64th.
+  its route cleared a stubborn met2 spacing violation at the 21st iteration;
+  the second antenna round found 6 nets and added 26 diodes, and its route
+  ended clean. The 653 disconnected diodes were then taken out. The stage
+  took 3 h 15 min.
 
-The stage's results, the finishing, sign-off and the own checks on its
-database were not reached when this was written; F6's figures stand in the
-README and in ``signoff/pending`` until they are.
+4. Results
+==========
+
+From ``build/btk/logs/5_4_electrical.log`` (the flow's extraction, both
+corners; slew and capacitance count pins):
+
+.. code-block:: text
+
+   Electrical routed   slew   501 slow   96 fast, capacitance   0 slow   0 fast, setup 0.109 ns (TNS 0.000, 0 endpoints), hold 0.075 ns (TNS 0.000, 0 endpoints), antenna nets 1, cells 120327 (diodes 4048)
+   Electrical round1   slew   142 slow   64 fast, capacitance   9 slow   0 fast, setup 0.039 ns (TNS 0.000, 0 endpoints), hold -0.447 ns (TNS -8.074, 76 endpoints), antenna nets 0, cells 120270 (diodes 3547)
+   Electrical: round 1 kept (291 violations)
+
+=====================  =========================  =========================
+Figure                 F6 (stage 5_3)             F7 (stage 5_4, round 1)
+=====================  =========================  =========================
+slew pins, slow        501                        142
+slew pins, fast        96                         64
+worst slew, slow       1.80 ns                    2.55 ns
+capacitance pins       0                          9 (slow)
+setup                  +0.109 ns                  +0.039 ns
+hold                   +0.075 ns                  -0.447 ns, 76 endpoints
+antenna nets           1                          0
+cells (diodes)         120,327 (4,048)            120,270 (3,547)
+=====================  =========================  =========================
+
+The antenna net is gone, and three pins in four over the slew limit with
+it, but the round broke hold and left new slew and capacitance misses, so
+F7 is not better than F6 for sign-off: neither the finishing nor a sign-off
+run was made on it, and F6 stays the reference in the README and in
+``signoff/pending``.
+
+5. What went wrong
+==================
+
+Clock copies that moved the arrivals
+  The worst hold path (``u_engine1/mag_threshold[7]`` into
+  ``u_regs/pass_q_rate[12]/SCD`` at the slow corner) had +1.524 ns on F6
+  and -0.447 ns on F7: the launch arrives 0.66 ns earlier and the capture
+  1.24 ns later. Launch side: the engine 1 subtree's level-0 buffer, which
+  drove 0.421 pF at 0.640 ns of slew, now shares its load with a copy, and
+  the level-2 buffer after it fell from 0.790 to 0.510 ns. Capture side: of
+  the three copies of ``clkbuf_1_0_0_clk_trk_central_tap_net``, the one
+  that kept the register file's leaf drives only 4 loads but 0.458 pF of
+  wire; the leaf buffer behind it takes 1.873 ns where it took 0.671 ns.
+  The split by direction gave one copy the whole far reach of the net, and
+  copies beside the old buffer do not shorten that wire. The hold repair of
+  the round judged the new clock nets on the placement estimate, which does
+  not see such a wire, and so missed these paths.
+
+Hold buffers far from their drivers
+  The worst slew pins are now inputs of hold buffers that the same repair
+  added (``u_engine0/hold8944/A``, 2.55 ns) and register file outputs whose
+  nets now carry them (nine ``u_regs/pass_*`` Q pins over their Liberty
+  capacitance, 0.39 to 0.51 pF for 0.34).
+
+What the next attempt needs
+  Clock nets split by clusters, each copy at its cluster's centre, then
+  the entries balanced again on an extraction before any data repair; hold
+  and slew repaired on an extraction that covers every net, not on the
+  placement estimate for the new ones. The clock tree's upper levels
+  (clkbuf_16 into 0.35 to 0.68 pF, section 1) are the tree builder's: they
+  would better be built under the 0.5 ns limit in stage 4_cts than split
+  after routing, since that also keeps the balancing of stages 4_cts and
+  5_0_balance. Each such attempt costs a whole route of the changed nets
+  (about 2 hours here).

@@ -123,6 +123,18 @@ section H2); `doc/integration.rst` gives their figures. Release 1.0 is not
 made: the base is not signed off, and no clean checkout's `make signoff` has
 been run (a full rebuild takes about 8.5 hours here).
 
+Run F7 (`runs/f7_electrical_repair.rst`) is a new stage, 5_4_electrical,
+on F6's post-route database: it chooses each repair on the extraction
+(clock buffers copied, repeaters halfway along long nets, drivers resized,
+tie cells split, diodes taken off rebuilt nets) and reroutes only the changed
+nets. Its one round (3 h 15 min) took slew from 501 to 142 pins at the slow
+corner and cleared the antenna net, but the clock buffer copies moved
+register arrivals by up to 1.2 ns and hold failed (-0.447 ns, 76 endpoints
+by the flow's extraction), with new slew and capacitance misses on hold
+buffers. F7 was neither finished nor signed off; the stage stays in the
+flow as a study, off the path to the final database, and F6 remains the
+reference for every figure here.
+
 A clean clone's `make signoff` (run C2, `runs/c2_clean_rebuild.rst`),
 started as the release run, matched run F5 byte for byte up to detailed
 placement and then diverged at the clock tree: the balancing ordered the port
@@ -155,7 +167,7 @@ The whole flow and the sign-off are separate targets:
 | Target | Result |
 |---|---|
 | `make place` | placed and stitched database, `build/btk/3_place.odb` |
-| `make cts`, `make grt`, `make route`, `make eco`, `make electrical`, `make final` | clock trees and repair, balancing and global routes with repair, detailed routes, post-route repair on the placement estimate, slew and antenna repair chosen on the extraction (stage 5_4_electrical), fill with the final netlist and SPEF |
+| `make cts`, `make grt`, `make route`, `make eco`, `make electrical`, `make final` | clock trees and repair, balancing and global routes with repair, detailed routes, post-route repair on the placement estimate, a study stage of slew and antenna repair chosen on the extraction (5_4_electrical, off the path to the final database), fill with the final netlist and SPEF |
 | `make gds` | `build/btk/6_final.gds` with the SRAM layouts merged |
 | `make handoff` | per revision in `build/handoff/base` and `build/handoff/revb`: GDS, netlist, SPEF and standalone SDC per corner, abstract LEF, Liberty at ss, tt and ff, each read back |
 | `make revb` | Revision B from the routed base database, in `build/revb/` |

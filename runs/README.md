@@ -21,4 +21,5 @@ stage does not give them.
 | F3 | 721d479 from F2's placed database, 8 threads to global route and 14 after | GDS, whole sign-off | +0.317 | 0.000 | -0.461 (ss) | 1 cell | 0 router violations; 0 sign-off DRC faults | 646,060 um2 cells and taps | `f3_clock_and_repair_order.rst` |
 | F5 | c363fcd, from an empty build folder, 8 threads in every stage | GDS from the routed database (post-route ECO stopped on RSZ-0074), whole sign-off | met at every corner (sign-off); +0.076 by the flow's extraction | 0.000 | +0.091 (flow's extraction); met at every corner (sign-off) | 0 | 0 router violations | 686,356 um2 cells and taps | `f5_route_order_and_eco.rst` |
 | F6 | c0601c3 stage 5_3_eco on F5's routed database (stages before it F5's), 8 threads | GDS, whole sign-off | met at every corner (sign-off); +0.109 by the flow's extraction | 0.000 | +0.075 (flow's extraction); met at every corner (sign-off) | 0 | 0 router violations; 0 sign-off DRC faults | 692,325 um2 cells and taps | `f6_post_route_eco.rst` |
+| F7 | 87f3faa and 497388e, stage 5_4_electrical on F6's post-route database (its 5_3_eco.odb rebuilt from F6's 6_final.odb by taking out the fill), 8 threads | stage 5_4 (one round), no finishing or sign-off | +0.039 by the flow's extraction | 0.000 | -0.447 (flow's extraction, 76 endpoints) | | 0 router violations | 120,270 cells with taps (F6: 120,327) | `f7_electrical_repair.rst` |
 | C2 | 53ec643, then 24cea2f in the same folder; clean clone, empty build folder, 8 threads on 7 cores | first try: stage 5_0_balance (EST-0104); second try: in stage 5_2 (detailed routing) when this row was written | | | | | | | `c2_clean_rebuild.rst` |

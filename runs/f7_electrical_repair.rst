@@ -209,3 +209,10 @@ What the next attempt needs
   after routing, since that also keeps the balancing of stages 4_cts and
   5_0_balance. Each such attempt costs a whole route of the changed nets
   (about 2 hours here).
+
+The tree's upper levels at the tree stage
+  On F5's database of stage 4_cts, on the placement estimate, 15 of the 18
+  clock nets that F6's extraction reads over 0.45 ns were already over
+  0.5 ns (0.52 to 0.74 ns, 0.34 to 0.49 pF a ``clkbuf_16``); the routes
+  then added 10 to 70% to their capacitance. The tree stage builds them
+  over the limit, so the limit belongs there, with room for the routes.

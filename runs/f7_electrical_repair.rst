@@ -216,3 +216,14 @@ The tree's upper levels at the tree stage
   0.5 ns (0.52 to 0.74 ns, 0.34 to 0.49 pF a ``clkbuf_16``); the routes
   then added 10 to 70% to their capacitance. The tree stage builds them
   over the limit, so the limit belongs there, with room for the routes.
+
+A study of the tree stage
+  Stage 4_cts of commit 2ab8950 with ``-distance_between_buffers 200`` added
+  to the tree builder's command (a scratch copy of the flow, the release
+  run's placed database, 8 threads), carried through global routing and
+  compared there with the release run's own stages of the same commit
+  (estimate on the global routes, slow corner): clock nets driven by a
+  clock buffer over 0.5 ns rose from 18 to 24, the worst from 1.67 to
+  2.19 ns, and the balancing target from 5.585 to 6.718 ns. The repeaters
+  that the option adds are small buffers strung along long nets. The option
+  is not taken.

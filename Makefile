@@ -60,7 +60,7 @@ signoff: $(STAGE_DIR)/6_final.gds $(REVB_DIR)/revb_final.gds $(REVB_DIR)/revb_fr
 # =============================================================================
 
 # runs/layout.png, from the routed database before fill, which covers every row
-PICTURE_DB ?= $(STAGE_DIR)/5_3_eco.odb
+PICTURE_DB ?= $(STAGE_DIR)/5_4_electrical.odb
 picture: $(PICTURE_DB)
 	DB=$< OUT=$(STAGE_DIR)/placement.txt openroad -no_init -no_splash -exit scripts/placement_picture.tcl
 	$(PYTHON) scripts/placement_picture.py $(STAGE_DIR)/placement.txt runs/layout.png 1200

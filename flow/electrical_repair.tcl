@@ -56,7 +56,16 @@ source $::env(FLOW_DIR)/route_eco.tcl
 #                             at its own pin gets a repeater halfway
 #   ELECTRICAL_STAGE_SLACK    a net under the limit gets a repeater or a split
 #                             only where its setup slack (ns) is over this
-foreach {name value} {ELECTRICAL_ROUNDS 1 ELECTRICAL_TRIGGER 0.45 ELECTRICAL_TARGET 0.40
+#   ELECTRICAL_CLOCK_SPLIT    1 copies clock tree buffers and splits their
+#                             loads by direction; 0 (the default) leaves the
+#                             tree's nets as the tree stage built them. On
+#                             run F7 the copies moved arrivals by up to
+#                             1.2 ns, and the hold repair that followed,
+#                             judging the new clock nets on the placement
+#                             estimate, left hold at -0.447 ns and added 377
+#                             buffers whose own nets then broke the slew
+#                             limit (runs/f7_electrical_repair.rst, section 5).
+foreach {name value} {ELECTRICAL_CLOCK_SPLIT 0 ELECTRICAL_ROUNDS 1 ELECTRICAL_TRIGGER 0.45 ELECTRICAL_TARGET 0.40
                       ELECTRICAL_CLOCK_LOAD 0.25 ELECTRICAL_BUFFER_LOAD 0.22
                       ELECTRICAL_GROUP_SPREAD 250 ELECTRICAL_REPEATER_REACH 150 ELECTRICAL_STAGE_SLACK 1.0
                       POST_ROUTE_HOLD_SLACK_MARGIN 0.05} {
@@ -507,6 +516,9 @@ proc repair_net {net slew} {
 
   # Clock tree buffers: copies beside the buffer, the loads split by direction
   if {[$net getSigType] eq "CLOCK"} {
+    if {!$::env(ELECTRICAL_CLOCK_SPLIT)} {
+      return [format "skipped (clock tree net, %.3f pF: the tree stage's; ELECTRICAL_CLOCK_SPLIT is 0)" $load]
+    }
     if {![regexp {__clkbuf_\d+$} $master]} {
       return "skipped (clock net driven by $master)"
     }

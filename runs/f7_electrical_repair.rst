@@ -227,3 +227,34 @@ A study of the tree stage
   2.19 ns, and the balancing target from 5.585 to 6.718 ns. The repeaters
   that the option adds are small buffers strung along long nets. The option
   is not taken.
+
+6. Dry run without clock copies
+===============================
+
+After F7 the stage leaves the clock tree's nets as the tree stage built
+them (``ELECTRICAL_CLOCK_SPLIT = 0``, the default) and is on the path to
+the final database (``6_final`` reads ``5_4_electrical.odb``). Its first
+round was run dry (``ELECTRICAL_DRY_RUN=1``: the round's edits, hold and
+setup repair and legalization, then a report, no routing) on a copy of F6's
+post-route database and extraction, in a scratch build folder with 7
+threads (log ``s10/dry1.log`` of that folder, not kept in the repository).
+
+.. code-block:: text
+
+   Electrical routed   slew   501 slow   96 fast, capacitance   0 slow   0 fast, setup 0.109 ns (TNS 0.000, 0 endpoints), hold 0.075 ns (TNS 0.000, 0 endpoints), antenna nets 1, cells 120327 (diodes 4048
+   Round 1: 82 nets over 0.45 ns
+   Antenna net clknet_leaf_8_u_extract\/extract_clock: 3 of 14 loads to a leaf buffer copy at (2013.5, 1050.4), 6 diodes removed
+   Dry run: 67 cells new, resized or moved; 152 nets to route again
+   worst slack max 0.11
+   worst slack min 0.08
+
+Of the 82 nets, 20 are clock tree nets and are skipped; the others get the
+same repairs as in F7's second run (drivers resized, repeaters halfway, tie
+cells split, buffers split). Hold repair found nothing to do, where F7's
+added 377 buffers after the clock copies. 67 cells changed and 152 nets to
+route again, against F7's 474 cells and 957 nets. The slack figures are the
+timer's with the changed nets on the placement estimate and the rest on the
+extraction; they are not routed figures. The 20 clock nets, F6's tree, stay
+over the limit at this stage; the tree of commit 4d5a312 (leaves of 12)
+read 7 clock nets over 0.5 ns at global routing (run C4), and those stay
+too until the tree stage builds them under the limit.

@@ -131,9 +131,15 @@ nets. Its one round (3 h 15 min) took slew from 501 to 142 pins at the slow
 corner and cleared the antenna net, but the clock buffer copies moved
 register arrivals by up to 1.2 ns and hold failed (-0.447 ns, 76 endpoints
 by the flow's extraction), with new slew and capacitance misses on hold
-buffers. F7 was neither finished nor signed off; the stage stays in the
-flow as a study, off the path to the final database, and F6 remains the
-reference for every figure here.
+buffers. F7 was neither finished nor signed off, and F6 remains the
+reference for every figure here. Since commit 5_4-on-path the stage leaves the
+clock tree's nets to the tree stage (ELECTRICAL_CLOCK_SPLIT = 0) and is on the
+path to the final database. A dry run of its first round on F6's post-route
+database (edits and legalization, no routing) then changed 67 cells and left
+152 nets to route again, against F7's 474 and 957, with setup +0.11 ns and
+hold +0.08 ns on the extraction and no hold buffer added
+(`runs/f7_electrical_repair.rst`, section 6); the clock nets over the limit
+(16 on F6's tree) stay until the tree stage builds them under it.
 
 A clean clone's `make signoff` (run C2, `runs/c2_clean_rebuild.rst`),
 started as the release run, matched run F5 byte for byte up to detailed
@@ -187,7 +193,7 @@ The whole flow and the sign-off are separate targets:
 | Target | Result |
 |---|---|
 | `make place` | placed and stitched database, `build/btk/3_place.odb` |
-| `make cts`, `make grt`, `make route`, `make eco`, `make electrical`, `make final` | clock trees and repair, balancing and global routes with repair, detailed routes, post-route repair on the placement estimate, a study stage of slew and antenna repair chosen on the extraction (5_4_electrical, off the path to the final database), fill with the final netlist and SPEF |
+| `make cts`, `make grt`, `make route`, `make eco`, `make electrical`, `make final` | clock trees and repair, balancing and global routes with repair, detailed routes, post-route repair on the placement estimate, slew and antenna repair chosen on the extraction (5_4_electrical), fill with the final netlist and SPEF |
 | `make gds` | `build/btk/6_final.gds` with the SRAM layouts merged |
 | `make handoff` | per revision in `build/handoff/base` and `build/handoff/revb`: GDS, netlist, SPEF and standalone SDC per corner, abstract LEF, Liberty at ss, tt and ff, each read back |
 | `make revb` | Revision B from the routed base database, in `build/revb/` |

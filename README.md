@@ -132,7 +132,7 @@ corner and cleared the antenna net, but the clock buffer copies moved
 register arrivals by up to 1.2 ns and hold failed (-0.447 ns, 76 endpoints
 by the flow's extraction), with new slew and capacitance misses on hold
 buffers. F7 was neither finished nor signed off, and F6 remains the
-reference for every figure here. Since commit 5_4-on-path the stage leaves the
+reference for every figure here. Since commit 0530188 the stage leaves the
 clock tree's nets to the tree stage (ELECTRICAL_CLOCK_SPLIT = 0) and is on the
 path to the final database. A dry run of its first round on F6's post-route
 database (edits and legalization, no routing) then changed 67 cells and left

@@ -271,3 +271,47 @@ routes of a tree database, without the antenna and balancing stages, did not
 rank these trees as the flow's own stages did, so a tree is judged at stage
 5_1_grt.
 
+
+9. Copies of long subtree nets' buffers (not taken)
+===================================================
+
+Run C4's placement estimate and global routes of the same tree agree on
+clock net capacitance within about 15% (the flow's estimate after the tree
+stage against stage 5_1_grt's routes), and every clock net over 0.3 pF on
+C4's global routes has a rectilinear spanning tree over 900 um through its
+pins. A scratch version of the tree stage (commit 694192a plus the change,
+C4's placed database, 7 threads) therefore split, right after the builder,
+each clock buffer's net of four or more loads whose spanning tree exceeds
+900 um: the loads went into two groups by place (two-means, seeded with
+the two loads farthest apart), the second group got a copy of the buffer at
+its centroid, fed from the same input net, and the buffer moved to the
+first group's centroid, so that every path keeps its number of stages. Two
+passes split 16 and then 7 nets (the third found none); the balancing and
+the rest of the flow followed unchanged up to 5_1_grt.
+
+.. table:: Copies of long subtree nets' buffers against run C4
+
+   ==================================  ==================  ==================
+   figure                              C4                  copies
+   ==================================  ==================  ==================
+   4_cts: nets over 0.5 ns (placement) 8                   1
+   4_cts: nets over 0.4 ns (placement) 21                  11
+   4_cts: worst load slew (placement)  0.807 ns            0.534 ns
+   5_1: clock nets over 0.5 ns         7                   6
+   5_1: clock nets over 0.4 ns         19                  13
+   5_1: worst clock load slew          0.756 ns            1.050 ns
+   5_1: balancing target               4.383 ns            4.770 ns
+   5_1: latest register arrival        4.859 ns            6.082 ns
+   5_1: hold WNS before repair         -0.02 ns            -0.60 ns
+   5_1: setup / hold after repair      +0.41 / +0.15 ns    +0.42 / +0.12 ns
+   clock buffers                       2,869               2,802
+   ==================================  ==================  ==================
+
+The copies moved the wire to their input nets. The extractor's level-2 net
+``clknet_2_0_0_u_extract/extract_clock``, whose children were split, read
+0.687 pF and 1.05 ns on the global routes (it was not over 0.3 pF on either
+estimate before), lane 1's gate drive net 0.498 pF, and two of the copies'
+own nets 0.39 and 0.41 pF; the north tap's own net (two loads) stayed at
+0.34 pF. On the placement estimate the split met its aim, but the routes
+again gave back most of the gain and spread the register arrivals, as in
+section 3. It was not taken.

@@ -168,8 +168,15 @@ before repair +0.03 ns against -0.67. Leaves of 12 registers instead of 24
 (commit 4d5a312) halved the rest at global routing (7 clock nets over 0.5
 ns, 12 register clock pins over 0.21 ns against 71), so C3 was stopped in
 detailed routing and release run C4 rebuilds from the tree stage at that
-commit; it was in progress when this was written, and F6 stays the
-reference for every figure above.
+commit; it was in progress when this was written (detailed routing, cut
+once by the end of a working session and started again), and F6 stays the
+reference for every figure above. A further tree-stage trial, copies of the
+buffers of long subtree nets at their loads' centroids (T1, section 9),
+cleared the placement estimate but read worse than C4 at global routing (6
+clock nets over 0.5 ns, worst 1.05 ns, latest register clock 6.08 ns against
+4.86) and was not taken. The seven clock nets over 0.5 ns at C4's global
+routing are expected to stay after routing, since neither the post-route
+stage nor the electrical stage changes the tree.
 
 The design is one level: every unit is flattened into `btk`, and no unit is
 hardened as a partition of its own, so flat timing across a hierarchy of

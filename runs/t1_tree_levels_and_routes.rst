@@ -315,3 +315,54 @@ own nets 0.39 and 0.41 pF; the north tap's own net (two loads) stayed at
 0.34 pF. On the placement estimate the split met its aim, but the routes
 again gave back most of the gain and spread the register arrivals, as in
 section 3. It was not taken.
+
+10. Smaller leaves for the strip taps, and leaves of 6 or 7 (not taken)
+=======================================================================
+
+With leaves of 12 the builder ends the north tap's subtree after one level
+(24 clusters, 12 a region, each first-level net over half the strip) and
+the central tap's after two (44 clusters, 11 a region). Smaller clusters
+for those two subtrees alone would give them one level more. The builder
+takes one cluster size a call, so a scratch version of the tree stage
+called it three times (north tap with clusters of 6, central tap with 7,
+the rest with 12). The second call stopped in the builder's
+characterization with CTS-0065 ("Normalized values in the LUT should be in
+the range [1, 1023]"); with ``-wire_unit 13`` on every call it passed the
+characterization, built the central tap's tree with segment lengths of 1
+(30 and 10 in a single call) and then crashed with signal 11 in
+``TritonCTS::placeDummyCell``. One call a session is what this build of
+the builder serves; the per-net sizes were not pursued.
+
+The whole tree with clusters of 6 and of 7 (``CTS_CLUSTER_SIZE``, the flow
+otherwise at commit db331a5, C4's placed database, 3 threads each) gave
+every subtree one level more on the placement estimate. Clusters of 7
+stopped in stage 5_0_antennas: the first global route left 7 congested
+cells, over the stage's limit of 5. Clusters of 6 reached 5_1_grt:
+
+.. table:: Leaves of 6 against run C4 (leaves of 12)
+
+   ==================================  ==================  ==================
+   figure                              C4                  leaves of 6
+   ==================================  ==================  ==================
+   4_cts: nets over 0.5 ns (placement) 8                   2
+   4_cts: nets over 0.4 ns (placement) 21                  12
+   4_cts: worst load slew (placement)  0.807 ns            0.604 ns
+   5_1: clock nets over 0.5 ns         7                   13
+   5_1: worst clock load slew          0.756 ns            1.237 ns
+   5_1: latest register arrival        4.859 ns            6.286 ns
+   5_1: setup / hold before repair     -0.25 / -0.02 ns    -1.25 / -1.57 ns
+   5_1: setup / hold after repair      +0.41 / +0.15 ns    +0.27 / +0.14 ns
+   clock buffers and delay cells       2,869               3,370
+   ==================================  ==================  ==================
+
+The cells did not move between the tree stage and global routing: every
+clock net's rectilinear spanning tree through its pins was the same length
+at both stages. The wire did: ``clknet_leaf_128_u_extract/extract_clock``
+spans 240 um and read 0.384 pF on the global routes (0.063 pF on the
+estimate), ``clknet_2_0_0_u_extract/extract_clock`` 659 um and 0.608 pF
+(0.173), ``clknet_4_6_0_u_extract/extract_clock`` 1,615 um and 0.770 pF
+(0.398). The global router detours clock nets, held to met3 and met4, round
+congestion in the central strip, and more clock buffers there make more of
+it. On C4's routes the nets over the limit are long by their pins (for
+example the north tap's east first level: 2,141 um and 0.502 pF), not
+detoured. Neither size was taken.

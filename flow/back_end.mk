@@ -17,6 +17,11 @@ export CTS_BUF_LIST         = sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_
 # 0.21 ns 71 -> 12, balancing target 4.46 -> 4.38 ns, 275 more clock buffers.
 export CTS_CLUSTER_SIZE     ?= 12
 export CTS_CLUSTER_DIAMETER ?= 100
+# Leaf buffers of the flow's own under the strip taps and clock gates, in
+# groups sized so that the builder's last level holds at most this many
+# leaves a region (flow/cts.tcl)
+export CTS_OWN_LEAVES ?= 1
+export CTS_LAST_LEVEL_SINKS ?= 10
 # Setup read 1.1 ns worse on global routes than on the placement estimate,
 # mostly on the engines' long multiplier paths, so repair after the tree aims
 # at a margin.

@@ -163,6 +163,103 @@ foreach {name registers} [list clk_trk_north_tap $north_registers clk_trk_centra
 }
 
 # =============================================================================
+# Leaves
+# =============================================================================
+
+# The builder ends a branch once its region holds 15 sinks or fewer, and
+# with its own clusters of 12 the last level above them drove 10 to 13 leaf
+# buffers over a quarter or half of a strip: on run C4's global routes the
+# north tap's two first-level nets were 0.45 and 0.50 pF (0.68 and 0.76 ns at
+# the slow corner), and seven clock nets were over 0.5 ns in all. Each root
+# with 24 registers or more (the strip taps and the clock gates) gets leaf
+# buffers of its own ahead of the builder, in groups sized so that the
+# builder's last level holds about ten leaves, so that every subtree gets the
+# level it needs. On C4's placed database, at global routing (study T1,
+# section 11): clock nets over 0.5 ns 7 -> 3, worst 0.756 -> 0.670 ns,
+# latest register clock 4.859 -> 4.697 ns, register clock pins over 0.21 ns
+# 12 -> 0, 136 more clock cells.
+
+# Groups of at most size registers within 100 um, greedy from the west
+proc leaf_groups {registers size} {
+  set items {}
+  foreach iterm $registers {
+    lassign [$iterm getAvgXY] found x y
+    lappend items [list $x $y $iterm]
+  }
+  set items [lsort -integer -index 0 $items]
+  set used [dict create]
+  set reach [expr {100 * $::dbu}]
+  set groups {}
+  foreach item $items {
+    lassign $item sx sy seed
+    if {[dict exists $used $seed]} continue
+    set near {}
+    foreach other $items {
+      lassign $other ox oy iterm
+      if {[dict exists $used $iterm]} continue
+      set d [expr {abs($ox - $sx) + abs($oy - $sy)}]
+      if {$d <= $reach} {
+        lappend near [list $d $iterm]
+      }
+    }
+    set group {}
+    foreach entry [lrange [lsort -integer -index 0 $near] 0 [expr {$size - 1}]] {
+      lappend group [lindex $entry 1]
+      dict set used [lindex $entry 1] 1
+    }
+    lappend groups $group
+  }
+  return $groups
+}
+
+# The groups for a root: of sizes 12 down to 4, the first whose leaf count
+# comes to at most CTS_LAST_LEVEL_SINKS a region once the builder has halved
+# its regions down to 15 or fewer, with the level above at 17.5 or more, so
+# that the builder does not stop a level early
+proc root_groups {registers} {
+  foreach size {12 11 10 9 8 7 6 5 4} {
+    set groups [leaf_groups $registers $size]
+    set leaves [llength $groups]
+    set above 1e9
+    while {$leaves > 15} {
+      set above $leaves
+      set leaves [expr {$leaves / 2.0}]
+    }
+    if {$leaves <= $::env(CTS_LAST_LEVEL_SINKS) && $above >= 17.5} {
+      return [list $size $groups]
+    }
+  }
+  return [list 4 $groups]
+}
+
+set ::own_leaf_buffers {}
+if {$::env(CTS_OWN_LEAVES)} {
+  set roots [list clk_trk_north_tap $north_registers clk_trk_central_tap $central_registers]
+  foreach name $gated_nets {
+    set registers {}
+    foreach iterm [[$block findNet $name] getITerms] {
+      if {[$iterm isInputSignal] && [is_register [$iterm getInst]] && [[$iterm getMTerm] getName] eq "CLK"} {
+        lappend registers $iterm
+      }
+    }
+    if {[llength $registers] >= 24} {
+      lappend roots [string map {/ _} $name] $registers
+    }
+  }
+  foreach {name registers} $roots {
+    lassign [root_groups $registers] size groups
+    set index 0
+    foreach group $groups {
+      # A plain buffer until the builder has run: it skips a net that
+      # already drives a clock buffer (CTS-0105)
+      lappend ::own_leaf_buffers [insert_clock_buffer sky130_fd_sc_hd__buf_8 $group [centroid $group] ${name}_leaf_$index]
+      incr index
+    }
+    puts "Own leaves: $name, [llength $registers] registers, $index leaves of up to $size"
+  }
+}
+
+# =============================================================================
 # Subtrees
 # =============================================================================
 
@@ -177,6 +274,9 @@ clock_tree_synthesis -clk_nets [concat $tap_nets $gated_nets clk_cfg] \
   -buf_list $::env(CTS_BUF_LIST) -root_buf $trunk_cell -repair_clock_nets
 foreach tap $taps {
   $tap swapMaster [[ord::get_db] findMaster $trunk_cell]
+}
+foreach leaf $::own_leaf_buffers {
+  $leaf swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_8]
 }
 
 # The builder leaves each gate where it found it, up to 300 um from the

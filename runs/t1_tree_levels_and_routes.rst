@@ -366,3 +366,56 @@ congestion in the central strip, and more clock buffers there make more of
 it. On C4's routes the nets over the limit are long by their pins (for
 example the north tap's east first level: 2,141 um and 0.502 pF), not
 detoured. Neither size was taken.
+
+11. Leaf buffers of the flow's own (taken)
+==========================================
+
+The builder sees the sinks of a root and halves its region until a region
+holds 15 sinks or fewer; with its clusters of 12 that left the north tap
+one level (24 clusters, 12 a region over half the strip), the central tap
+two (44 clusters, 11 a region) and the lanes and engines similar last
+levels of 8 to 12 leaves over a quarter or an eighth of their units. The
+tree stage now puts leaf buffers of its own under every root with 24
+registers or more (the two strip taps and the nine clock gates' nets)
+before the builder runs: registers are grouped greedily from the west,
+each group the nearest registers within 100 um of its first, and the group
+size is the largest of 12 down to 4 whose leaf count the builder halves to
+at most 10 a region (``CTS_LAST_LEVEL_SINKS``) with the level above at 17.5
+or more. The leaf buffers are plain ``buf_8`` cells while the builder runs
+(it skips a net that already drives a clock buffer, CTS-0105) and
+``clkbuf_8`` after. clk_cfg and the roots with fewer registers keep the
+builder's clusters.
+
+A first trial gave only the north tap's registers leaves of 6 (44 leaves,
+two levels above them): the north tap's first-level nets left the list,
+the worst clock load fell from 0.756 to 0.588 ns and no register clock pin
+was over 0.21 ns, but 7 clock nets were still over 0.5 ns (the central
+tap's leaf parents, the extractor's and the lanes'). The trial of every
+root, at the flow of commit fe1c0ed with the change (C4's placed database,
+7 threads), chose groups of up to 7 for the north and central taps and the
+engines, 9 for the formatter, 10 to 12 for the lanes and the extractor,
+and the builder's last level then held 9 to 11 leaves in every subtree.
+
+.. table:: Leaf buffers of the flow's own against run C4, stage 5_1_grt
+
+   ==================================  ==================  ==================
+   figure                              C4                  own leaves
+   ==================================  ==================  ==================
+   clock nets over 0.5 ns              7                   3
+   clock nets over 0.4 ns              19                  10
+   worst clock load slew               0.756 ns            0.670 ns
+   register clock pins over 0.21 ns    12                  0
+   worst register clock pin slew       0.216 ns            0.187 ns
+   latest register arrival             4.859 ns            4.697 ns
+   setup / hold before repair          -0.25 / -0.02 ns    -0.18 / -0.01 ns
+   setup / hold after repair           +0.41 / +0.15 ns    +0.47 / +0.13 ns
+   clock buffers and delay cells       2,869               3,005
+   congested cells, first route        0                   0
+   ==================================  ==================  ==================
+
+The three nets still over 0.5 ns are a central-tap net at the third level
+(``clknet_3_7_0_clk_trk_central_tap_net``, 0.430 pF, 0.670 ns), a lane 1
+net above its leaves (0.331 pF, 0.512 ns) and the trunk's north-west net
+(``clk_trk_north_west_net``, 0.339 pF, 0.521 ns, laid out by the stage
+itself). Commit a127499 takes the change; release run C5 builds it from
+stage 4_cts.

@@ -652,17 +652,21 @@ port-0 clock pin faces the south edge, about 500 um from the central strip by an
 branch buffer of its own 10 um below it (``clk_trk_central_south``). Every trunk buffer is a
 ``clkbuf_16``. Each clock gate stands at the centroid of the buffers it drives, and each gate with more
 than one load drives a ``clkbuf_16`` beside it (``<gate>_drive``), which drives the subtree, so that the
-gate's own output sees one short wire. The tree builder makes the subtree below each gate and each tap
-with clusters of at most 12 sinks within 100 um. Each tied macro clock pin (port 1 of the state banks)
-has a tie cell of its own beside it.
+gate's own output sees one short wire. Below each tap and each gate with 24 registers or more, the
+registers first get leaf buffers of the flow's own (``clkbuf_8``, each driving the nearest registers
+within 100 um of its group's first), in groups of 4 to 12 sized so that the tree builder's last level
+holds at most about ten leaves a region; the builder then makes the levels above them, and the
+subtrees of clk_cfg and of smaller gates from its own clusters of at most 12 sinks within 100 um.
+Each tied macro clock pin (port 1 of the state banks) has a tie cell of its own beside it.
 
 The table below gives the levels from the pin to a register and the delay of each at the slow and
 the fast corner, midway between early and late paths, on the extracted parasitics of run F5 (the
 kit's maximum and minimum OpenRCX rules). ``make clock-tree`` prints these levels for the register
 nearest the mean, the earliest and the latest; the subtree figures are those of the registers
 nearest the mean (an extractor leaf at ss, a lane 2 leaf at ff). Run F5's tree had clusters of at
-most 24 sinks; with 12 its subtrees are about one level deeper, and the table and the expected
-insertion below are run F5's until they are measured again on a routed block with the present tree.
+most 24 sinks; the present tree's subtrees, with the flow's own leaves, are one to two levels deeper,
+and the table and the expected insertion below are run F5's until they are measured again on a routed
+block with the present tree.
 
 .. table:: clk_trk levels
 

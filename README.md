@@ -174,9 +174,18 @@ reference for every figure above. A further tree-stage trial, copies of the
 buffers of long subtree nets at their loads' centroids (T1, section 9),
 cleared the placement estimate but read worse than C4 at global routing (6
 clock nets over 0.5 ns, worst 1.05 ns, latest register clock 6.08 ns against
-4.86) and was not taken. The seven clock nets over 0.5 ns at C4's global
-routing are expected to stay after routing, since neither the post-route
-stage nor the electrical stage changes the tree.
+4.86) and was not taken; so were leaves of 6 (13 clock nets over 0.5 ns:
+the router detours clock nets round the central strip's congestion) and
+leaves of 7 (global routing overflowed). Leaf buffers of the flow's own under
+every tap and clock gate, grouped so that the builder's last level holds
+about ten leaves (commit a127499, T1 section 11), read at global routing 3
+clock nets over 0.5 ns against C4's 7 (worst 0.670 ns against 0.756), no
+register clock pin over 0.21 ns against 12, and setup and hold after repair
++0.47 and +0.13 ns. C4, whose detailed routes were clean (by the flow's
+extraction: slew 392 pins over at ss, 0 antenna nets, setup +0.274 ns, hold
++0.069 ns), was stopped in its post-route stage, and release run C5 builds
+the new tree from stage 4_cts in the same clone and folder; it was in
+progress when this was written.
 
 The design is one level: every unit is flattened into `btk`, and no unit is
 hardened as a partition of its own, so flat timing across a hierarchy of

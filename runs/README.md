@@ -23,6 +23,7 @@ stage does not give them.
 | F6 | c0601c3 stage 5_3_eco on F5's routed database (stages before it F5's), 8 threads | GDS, whole sign-off | met at every corner (sign-off); +0.109 by the flow's extraction | 0.000 | +0.075 (flow's extraction); met at every corner (sign-off) | 0 | 0 router violations; 0 sign-off DRC faults | 692,325 um2 cells and taps | `f6_post_route_eco.rst` |
 | F7 | 87f3faa and 497388e, stage 5_4_electrical on F6's post-route database (its 5_3_eco.odb rebuilt from F6's 6_final.odb by taking out the fill), 8 threads | stage 5_4 (one round), no finishing or sign-off | +0.039 by the flow's extraction | 0.000 | -0.447 (flow's extraction, 76 endpoints) | | 0 router violations | 120,270 cells with taps (F6: 120,327) | `f7_electrical_repair.rst` |
 | C2 | 53ec643, then 24cea2f in the same folder; clean clone, empty build folder, 8 threads on 7 cores | first try: stage 5_0_balance (EST-0104); second try: stage 5_1 written, stopped in stage 5_2 (detailed routing) when the working session ended; continued as C3 | 5_1: +0.39 after repair | 0.00 | +0.12 after repair | 0 | | | `c2_clean_rebuild.rst` |
-| T1 | studies on C2's databases (24cea2f), and on C4's placed database (section 9), scratch copies of the flow, 4 to 8 threads | tree stage and global routes (level split, builder settings, router options, copies of long subtree nets' buffers); not a flow run | split to 5_1: +0.39 after repair | 0.00 | split to 5_1: -1.57 before repair | 0 | | 2,324 clock buffers with the split (C2: 2,190) | `t1_tree_levels_and_routes.rst` |
+| T1 | studies on C2's databases (24cea2f), and on C4's placed database (sections 9 to 11), scratch copies of the flow, 4 to 8 threads | tree stage and global routes (level split, builder settings, router options, copies of long subtree nets' buffers); not a flow run | split to 5_1: +0.39 after repair | 0.00 | split to 5_1: -1.57 before repair | 0 | | 2,324 clock buffers with the split (C2: 2,190) | `t1_tree_levels_and_routes.rst` |
 | C3 | 060eaa0 in C2's clone and build folder (stages to 4_cts C2's, same sources), 8 threads on 8 cores | stage 5_1 written (figures here); stopped in stage 5_2 (detailed routing) for C4 | 5_1: +0.43 after repair | 0.00 | +0.13 after repair | 0 | | | `t1_tree_levels_and_routes.rst` section 5 |
-| C4 | 4d5a312 in the same clone and build folder (stages to 3_4 C2's, same sources), 8 threads on 8 cores | stage 5_1 written (7 clock nets over 0.5 ns at global routing); stage 5_2 (detailed routing) cut by the end of a working session and started again from 5_1 in the next, then stage 5_3; stage 5_4 and later follow with the flow of commit 0530188 or later (stages to 5_3 read no file changed since 4d5a312) | 5_1: +0.41 after repair | 0.00 | +0.15 after repair | 0 | | 2,869 clock buffers | `t1_tree_levels_and_routes.rst` section 7 |
+| C4 | 4d5a312 in the same clone and build folder (stages to 3_4 C2's, same sources), 8 threads on 8 cores; detailed routing restarted from 5_1 at 0a8a170 (no stage file changed) | stage 5_2 written (10,539 s); by the flow's extraction of the routed database: slew 392 pins over at ss and 122 at ff, capacitance 3, antenna nets 0; stopped in stage 5_3 for C5 | routed: +0.274 by the flow's extraction | 0.000 | routed: +0.069 | 0 | 0 router violations | 119,593 cells with taps (3,300 diodes) | `t1_tree_levels_and_routes.rst` section 7 |
+| C5 | a127499 (leaf buffers of the flow's own) in the same clone and build folder (stages to 3_4 C2's, same sources), 8 threads on 8 cores | from stage 4_cts; in progress when this row was written | | | | | | | `t1_tree_levels_and_routes.rst` section 11 |

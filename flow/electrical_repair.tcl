@@ -21,9 +21,20 @@
 # rounds go on while the violations fall. The extractor's clock leaf that
 # kept a met1 antenna through six rounds of diodes gets its own buffer beside
 # the flops at the far end of the leaf.
+#
+# The stage reads the detailed routes (stage 5_2) and is the only repair on
+# them on the path to the final database. The post-route stage (5_3) stays
+# as a study: its repair on the placement estimate took 4.3 hours on run F6
+# and left 501 slew pins, and a dry run of this stage's round on run C4's
+# detailed routes changed 172 cells and left 422 nets to route again. The
+# SRAM outputs over their capacitance limit get the post-route stage's buffer
+# at the pin. Register clock pins on branches of the tree, which the
+# post-route stage moved to a leaf, are not handled here: with the flow's own
+# leaves the tree stage leaves none over the clock-pin limit (no register
+# clock pin over 0.21 ns at global routing, study T1, section 11).
 
 source $::env(FLOW_DIR)/load.tcl
-read_db $::env(STAGE_DIR)/5_3_eco.odb
+read_db $::env(STAGE_DIR)/5_2_route.odb
 source $::env(FLOW_DIR)/constraints.tcl
 
 foreach layer {met1 met2 met3 met4} adjustment $::env(GRT_ADJUST) {
@@ -648,19 +659,11 @@ proc repair_clock_antennas {report} {
 # Routed database as read
 # =============================================================================
 
-# ELECTRICAL_DRY_RUN=1 reads the post-route stage's extraction of the same
-# database, makes the first round's edits and legalization, and stops
-# before routing, writing nothing but reports: for studies only
+# ELECTRICAL_DRY_RUN=1 makes the first round's edits and legalization and
+# stops before routing, writing nothing but reports: for studies only
 set dry_run [expr {[info exists ::env(ELECTRICAL_DRY_RUN)] && $::env(ELECTRICAL_DRY_RUN)}]
 write_db $::env(STAGE_DIR)/5_4_electrical.odb
-if {$dry_run} {
-  foreach corner {slow fast} {
-    file copy -force $::env(STAGE_DIR)/5_3_eco_$corner.spef $::env(STAGE_DIR)/5_4_electrical_$corner.spef
-  }
-  read_extraction
-} else {
-  extract_corners $::env(STAGE_DIR)/5_4_electrical.odb
-}
+extract_corners $::env(STAGE_DIR)/5_4_electrical.odb
 set figures [report_figures routed]
 set first_figures $figures
 set best_round 0
@@ -693,11 +696,39 @@ for {set round 1} {$round <= $::env(ELECTRICAL_ROUNDS) && $previous > 0} {incr r
   set touched {}
   set ::later {}
   set ::resizer_later {}
+
+  # SRAM read data: an output drives 27.56 fF at most, and its capture flop
+  # often sits over 100 um away, so each output over its capacitance limit
+  # at either corner gets a buffer at the pin (run F5: 2 outputs, 37.07 fF);
+  # its net is left out of the slew repairs below. Outputs within the limit
+  # stay unbuffered.
+  set sram_outputs {}
+  set sram_nets [dict create]
+  foreach corner {slow fast} {
+    set text [read_report $reports/electrical_[dict get $figures label]_${corner}_max_capacitance.rpt]
+    foreach {match pin} [regexp -all -inline -line {^(\S+/u_sram/dout[01]\[\d+\])\s.*VIOLATED} $text] {
+      if {$pin ni $sram_outputs} {
+        lappend sram_outputs $pin
+        dict set sram_nets [[sta::sta_to_db_net [get_nets -of_objects [get_pins $pin]]] getName] 1
+      }
+    }
+  }
+  foreach pin $sram_outputs {
+    puts [format "Electrical SRAM output %s over its capacitance limit, setup slack %s ns: buffer at the pin" \
+      $pin [path_slack $pin]]
+    resizer_later buffer_at_macro_pin $pin sram_output [list -net [get_nets -of_objects [get_pins $pin]]]
+  }
+
   foreach entry $candidates {
     lassign $entry name slew
     set net [$block findNet $name]
     if {$net eq "NULL"} {
       error "candidate net $name is not in the database"
+    }
+    if {[dict exists $sram_nets $name]} {
+      puts [format "Electrical %-60s %.3f ns: skipped (SRAM output buffered at the pin)" $name $slew]
+      lappend touched $name
+      continue
     }
     set outcome [repair_net $net $slew]
     if {![regexp {^(skipped|unchanged)} $outcome]} {

@@ -107,12 +107,14 @@ $(eval $(call stage,5_0_balance,5_0_antennas.odb,clock_route_balance))
 $(eval $(call stage,5_1_grt,5_0_balance.odb,global_route))
 $(eval $(call stage,5_2_route,5_1_grt.odb,detail_route))
 $(eval $(call stage,5_3_eco,5_2_route.odb,post_route))
-# Stage 5_4_electrical judges every net on the extraction and repairs the
-# ones over the slew limit by kind. Its round on run F6 took slew from 501 to
-# 142 pins and cleared the antenna net; the hold it broke there (-0.447 ns)
-# came from copies of clock buffers, which it now leaves out by default
-# (runs/f7_electrical_repair.rst).
-$(eval $(call stage,5_4_electrical,5_3_eco.odb,electrical_repair))
+# Stage 5_4_electrical judges every net on the extraction of the detailed
+# routes and repairs the ones over the slew limit by kind, and the SRAM
+# outputs over capacitance. Its round on run F6 took slew from 501 to 142
+# pins and cleared the antenna net; the hold it broke there (-0.447 ns) came
+# from copies of clock buffers, which it now leaves out by default
+# (runs/f7_electrical_repair.rst). Stage 5_3_eco, the repair on the placement
+# estimate, is off the path (make eco).
+$(eval $(call stage,5_4_electrical,5_2_route.odb,electrical_repair))
 $(eval $(call stage,6_final,5_4_electrical.odb,finish))
 
 $(STAGE_DIR)/4_cts.odb $(STAGE_DIR)/5_0_antennas.odb $(STAGE_DIR)/5_0_balance.odb $(STAGE_DIR)/5_1_grt.odb $(STAGE_DIR)/5_2_route.odb $(STAGE_DIR)/5_3_eco.odb \

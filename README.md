@@ -139,7 +139,11 @@ database (edits and legalization, no routing) then changed 67 cells and left
 152 nets to route again, against F7's 474 and 957, with setup +0.11 ns and
 hold +0.08 ns on the extraction and no hold buffer added
 (`runs/f7_electrical_repair.rst`, section 6); the clock nets over the limit
-(16 on F6's tree) stay until the tree stage builds them under it.
+(16 on F6's tree) stay until the tree stage builds them under it. Since
+commit 6474299 the stage reads the detailed routes itself and also buffers
+the SRAM outputs over capacitance, and the post-route stage 5_3_eco (4.3
+hours on F6) is off the path; a run of the stage on C4's detailed routes
+(scratch folder, 7 threads) was in progress when this was written.
 
 A clean clone's `make signoff` (run C2, `runs/c2_clean_rebuild.rst`),
 started as the release run, matched run F5 byte for byte up to detailed
@@ -209,7 +213,7 @@ The whole flow and the sign-off are separate targets:
 | Target | Result |
 |---|---|
 | `make place` | placed and stitched database, `build/btk/3_place.odb` |
-| `make cts`, `make grt`, `make route`, `make eco`, `make electrical`, `make final` | clock trees and repair, balancing and global routes with repair, detailed routes, post-route repair on the placement estimate, slew and antenna repair chosen on the extraction (5_4_electrical), fill with the final netlist and SPEF |
+| `make cts`, `make grt`, `make route`, `make eco`, `make electrical`, `make final` | clock trees and repair, balancing and global routes with repair, detailed routes, post-route repair on the placement estimate (5_3_eco, a study off the path to the final database), slew, SRAM output capacitance and antenna repair chosen on the extraction of the detailed routes (5_4_electrical), fill with the final netlist and SPEF |
 | `make gds` | `build/btk/6_final.gds` with the SRAM layouts merged |
 | `make handoff` | per revision in `build/handoff/base` and `build/handoff/revb`: GDS, netlist, SPEF and standalone SDC per corner, abstract LEF, Liberty at ss, tt and ff, each read back |
 | `make revb` | Revision B from the routed base database, in `build/revb/` |

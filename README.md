@@ -188,8 +188,11 @@ register clock pin over 0.21 ns against 12, and setup and hold after repair
 +0.47 and +0.13 ns. C4, whose detailed routes were clean (by the flow's
 extraction: slew 392 pins over at ss, 0 antenna nets, setup +0.274 ns, hold
 +0.069 ns), was stopped in its post-route stage, and release run C5 builds
-the new tree from stage 4_cts in the same clone and folder; it was in
-progress when this was written.
+the new tree from stage 4_cts in the same clone and folder. At global
+routing it matched the trial to the digit printed; it was in detailed
+routing when this was written. Its next stages are 5_4_electrical on the
+detailed routes, finishing, sign-off, Revision B and the hand-off
+(`make signoff` resumes from the last stage written).
 
 The design is one level: every unit is flattened into `btk`, and no unit is
 hardened as a partition of its own, so flat timing across a hierarchy of

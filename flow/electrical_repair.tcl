@@ -52,8 +52,13 @@ set ::eco_title Electrical
 source $::env(FLOW_DIR)/route_eco.tcl
 
 # Settings, each overridable from the environment:
-#   ELECTRICAL_ROUNDS         repair rounds at most (one: a round on this
-#                             database takes about two hours here)
+#   ELECTRICAL_ROUNDS         repair rounds at most. Two: on run C4's
+#                             detailed routes the first round (2.3 hours)
+#                             left 14 data nets just over the limit (0.50 to
+#                             0.74 ns), repeaters whose SRAM pins took 11 to
+#                             16 diodes in its own antenna rounds and small
+#                             gates whose nets it had not listed, each a
+#                             resizing or a repeater for the next round
 #   ELECTRICAL_TRIGGER        nets with a pin over this slew (ns) at either
 #                             corner are repaired; a tenth under the limit,
 #                             since rerouted nets come out longer or shorter
@@ -76,7 +81,7 @@ source $::env(FLOW_DIR)/route_eco.tcl
 #                             estimate, left hold at -0.447 ns and added 377
 #                             buffers whose own nets then broke the slew
 #                             limit (runs/f7_electrical_repair.rst, section 5).
-foreach {name value} {ELECTRICAL_CLOCK_SPLIT 0 ELECTRICAL_ROUNDS 1 ELECTRICAL_TRIGGER 0.45 ELECTRICAL_TARGET 0.40
+foreach {name value} {ELECTRICAL_CLOCK_SPLIT 0 ELECTRICAL_ROUNDS 2 ELECTRICAL_TRIGGER 0.45 ELECTRICAL_TARGET 0.40
                       ELECTRICAL_CLOCK_LOAD 0.25 ELECTRICAL_BUFFER_LOAD 0.22
                       ELECTRICAL_GROUP_SPREAD 250 ELECTRICAL_REPEATER_REACH 150 ELECTRICAL_STAGE_SLACK 1.0
                       POST_ROUTE_HOLD_SLACK_MARGIN 0.05} {

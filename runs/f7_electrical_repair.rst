@@ -258,3 +258,37 @@ extraction; they are not routed figures. The 20 clock nets, F6's tree, stay
 over the limit at this stage; the tree of commit 4d5a312 (leaves of 12)
 read 7 clock nets over 0.5 ns at global routing (run C4), and those stay
 too until the tree stage builds them under the limit.
+
+7. On the detailed routes, without the post-route stage
+=======================================================
+
+Since commit 6474299 the stage reads the detailed routes (stage 5_2) and
+buffers the SRAM outputs over capacitance, and the post-route stage is off
+the path. The stage of that commit ran in full on a copy of run C4's
+detailed routes (commit 4d5a312's tree, leaves of 12), in a scratch build
+folder with 7 threads, 8,347 s:
+
+.. code-block:: text
+
+   Electrical routed   slew   392 slow  122 fast, capacitance   3 slow   0 fast, setup 0.274 ns (TNS 0.000, 0 endpoints), hold 0.069 ns (TNS 0.000, 0 endpoints), antenna nets 0, cells 119593 (diodes 3300
+   Round 1: 182 nets over 0.45 ns
+   Round 1: 175 cells new, resized or moved; 428 nets to route again
+   Round 1: 1109 disconnected diodes taken out
+   Electrical round1   slew   177 slow    0 fast, capacitance   1 slow   0 fast, setup 0.245 ns (TNS 0.000, 0 endpoints), hold 0.057 ns (TNS 0.000, 0 endpoints), antenna nets 0, cells 118951 (diodes 2569)
+
+The three SRAM outputs over capacitance (two of lane 2's ``dout0`` pins and
+one of the calibration table's) got a buffer at the pin; their setup slack
+before was 4.19 to 4.31 ns. The 428 rerouted nets reached 0 router
+violations in about 45 minutes; three antenna rounds followed (49, 8 and 3
+nets, 344, 28 and 6 diodes). The 177 pins left at the slow corner are on 26
+nets (the study's net listing on the round's extraction): 12 clock tree
+nets of C4's tree, which the stage leaves alone (0.50 to 0.75 ns), and 14
+data nets at 0.50 to 0.74 ns: five repeaters into the calibration table's
+data inputs whose pins took 11 to 16 diodes in the round's antenna repair,
+small gates (``o21ai_0``, ``a21oi_1``, ``nor2_1``) whose nets were under
+0.45 ns when the round listed its candidates, one hold delay cell and one
+flop output. Each is a resizing or a repeater, so the stage now runs up to
+two rounds (``ELECTRICAL_ROUNDS``), keeping the round with the fewest
+violations. Against the post-route stage on F6 (4.3 hours, 441 to 501 slow
+pins), this round took about half the time and left 177 pins, most of them
+on the clock nets that the tree of commit a127499 takes out.

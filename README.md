@@ -142,8 +142,13 @@ hold +0.08 ns on the extraction and no hold buffer added
 (16 on F6's tree) stay until the tree stage builds them under it. Since
 commit 6474299 the stage reads the detailed routes itself and also buffers
 the SRAM outputs over capacitance, and the post-route stage 5_3_eco (4.3
-hours on F6) is off the path; a run of the stage on C4's detailed routes
-(scratch folder, 7 threads) was in progress when this was written.
+hours on F6) is off the path. Run on a copy of C4's detailed routes
+(scratch folder, 7 threads, 2.3 hours for one round), it took slew from 392
+to 177 pins at ss and from 122 to 0 at ff, capacitance from 3 to 1 pin, with
+no antenna net, setup +0.245 ns and hold +0.057 ns by the flow's extraction;
+12 of the 26 nets left are C4's clock tree nets, the others data nets just
+over the limit, so the stage now runs up to two rounds
+(`runs/f7_electrical_repair.rst`, section 7).
 
 A clean clone's `make signoff` (run C2, `runs/c2_clean_rebuild.rst`),
 started as the release run, matched run F5 byte for byte up to detailed

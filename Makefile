@@ -51,9 +51,21 @@ test: model-test function select-check select-check-bad ci-place early-check ci-
 # off even when the base is not
 # (SIGNOFF_OPTIONS, for example --record -j 8, goes to both runs)
 SIGNOFF_OPTIONS ?=
-signoff: $(STAGE_DIR)/6_final.gds $(REVB_DIR)/revb_final.gds $(REVB_DIR)/revb_frozen.toml
-	status=0; signoff run $(CONFIG) $(SIGNOFF_OPTIONS) || status=1; \
-	signoff run $(REVB_CONFIG) $(SIGNOFF_OPTIONS) || status=1; exit $$status
+# (the two runs are independent, each in its own build/signoff folder, so
+# make -j 2 runs the base's sign-off beside Revision B's ECO)
+.PHONY: signoff-base signoff-revb
+signoff: signoff-base signoff-revb
+	@status=0; for rc in $(BUILD_DIR)/signoff_btk.rc $(BUILD_DIR)/signoff_btk_revb.rc; do \
+	  test "$$(cat $$rc 2>/dev/null)" = 0 || { echo "$$rc: $$(cat $$rc 2>/dev/null || echo missing)"; status=1; }; \
+	done; exit $$status
+
+signoff-base: $(STAGE_DIR)/6_final.gds
+	@rm -f $(BUILD_DIR)/signoff_btk.rc
+	signoff run $(CONFIG) $(SIGNOFF_OPTIONS); echo $$? > $(BUILD_DIR)/signoff_btk.rc
+
+signoff-revb: $(REVB_DIR)/revb_final.gds $(REVB_DIR)/revb_frozen.toml
+	@rm -f $(BUILD_DIR)/signoff_btk_revb.rc
+	signoff run $(REVB_CONFIG) $(SIGNOFF_OPTIONS); echo $$? > $(BUILD_DIR)/signoff_btk_revb.rc
 
 # =============================================================================
 # Pictures

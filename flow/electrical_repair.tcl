@@ -52,13 +52,14 @@ set ::eco_title Electrical
 source $::env(FLOW_DIR)/route_eco.tcl
 
 # Settings, each overridable from the environment:
-#   ELECTRICAL_ROUNDS         repair rounds at most. Two: on run C4's
-#                             detailed routes the first round (2.3 hours)
-#                             left 14 data nets just over the limit (0.50 to
-#                             0.74 ns), repeaters whose SRAM pins took 11 to
-#                             16 diodes in its own antenna rounds and small
-#                             gates whose nets it had not listed, each a
-#                             resizing or a repeater for the next round
+#   ELECTRICAL_ROUNDS         repair rounds at most. One: the count that
+#                             has run. On run C4's detailed routes the first
+#                             round (2.3 hours) left 14 data nets just over
+#                             the limit (0.50 to 0.74 ns), repeaters whose
+#                             SRAM pins took 11 to 16 diodes in its own
+#                             antenna rounds and small gates whose nets it
+#                             had not listed; a second round (2 here) is
+#                             built but has not run, and doubles the stage
 #   ELECTRICAL_TRIGGER        nets with a pin over this slew (ns) at either
 #                             corner are repaired; a tenth under the limit,
 #                             since rerouted nets come out longer or shorter
@@ -81,7 +82,7 @@ source $::env(FLOW_DIR)/route_eco.tcl
 #                             estimate, left hold at -0.447 ns and added 377
 #                             buffers whose own nets then broke the slew
 #                             limit (runs/f7_electrical_repair.rst, section 5).
-foreach {name value} {ELECTRICAL_CLOCK_SPLIT 0 ELECTRICAL_ROUNDS 2 ELECTRICAL_TRIGGER 0.45 ELECTRICAL_TARGET 0.40
+foreach {name value} {ELECTRICAL_CLOCK_SPLIT 0 ELECTRICAL_ROUNDS 1 ELECTRICAL_TRIGGER 0.45 ELECTRICAL_TARGET 0.40
                       ELECTRICAL_CLOCK_LOAD 0.25 ELECTRICAL_BUFFER_LOAD 0.22
                       ELECTRICAL_GROUP_SPREAD 250 ELECTRICAL_REPEATER_REACH 150 ELECTRICAL_STAGE_SLACK 1.0
                       POST_ROUTE_HOLD_SLACK_MARGIN 0.05} {
@@ -667,12 +668,15 @@ proc repair_clock_antennas {report} {
 # ELECTRICAL_DRY_RUN=1 makes the first round's edits and legalization and
 # stops before routing, writing nothing but reports: for studies only
 set dry_run [expr {[info exists ::env(ELECTRICAL_DRY_RUN)] && $::env(ELECTRICAL_DRY_RUN)}]
-write_db $::env(STAGE_DIR)/5_4_electrical.odb
-extract_corners $::env(STAGE_DIR)/5_4_electrical.odb
+# The stage's own database is written last, so that a stopped run leaves no
+# database that make would take for a finished stage
+file delete -force $::env(STAGE_DIR)/5_4_electrical.odb
+set round0_db $::env(STAGE_DIR)/5_4_electrical_round0.odb
+write_db $round0_db
+extract_corners $round0_db
 set figures [report_figures routed]
 set first_figures $figures
 set best_round 0
-file copy -force $::env(STAGE_DIR)/5_4_electrical.odb $::env(STAGE_DIR)/5_4_electrical_round0.odb
 foreach corner {slow fast} {
   file copy -force $::env(STAGE_DIR)/5_4_electrical_$corner.spef $::env(STAGE_DIR)/5_4_electrical_round0_$corner.spef
 }
@@ -798,11 +802,11 @@ for {set round 1} {$round <= $::env(ELECTRICAL_ROUNDS) && $previous > 0} {incr r
 
 # The stage's database is the round with the fewest violations
 puts "Electrical: round $best_round kept ($best_count violations)"
-file copy -force $::env(STAGE_DIR)/5_4_electrical_round$best_round.odb $::env(STAGE_DIR)/5_4_electrical.odb
 foreach corner {slow fast} {
   file copy -force $::env(STAGE_DIR)/5_4_electrical_round${best_round}_$corner.spef \
     $::env(STAGE_DIR)/5_4_electrical_$corner.spef
 }
+file copy -force $::env(STAGE_DIR)/5_4_electrical_round$best_round.odb $::env(STAGE_DIR)/5_4_electrical.odb
 puts "Electrical: [expr {[dict get $figures cells] - [dict get $first_figures cells]}] cells added in the last round's\
   database, [expr {[dict get $figures diodes] - [dict get $first_figures diodes]}] diodes"
 report_design_area

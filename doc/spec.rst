@@ -660,41 +660,37 @@ subtrees of clk_cfg and of smaller gates from its own clusters of at most 12 sin
 Each tied macro clock pin (port 1 of the state banks) has a tie cell of its own beside it.
 
 The table below gives the levels from the pin to a register and the delay of each at the slow and
-the fast corner, midway between early and late paths, on the extracted parasitics of run F5 (the
-kit's maximum and minimum OpenRCX rules). ``make clock-tree`` prints these levels for the register
-nearest the mean, the earliest and the latest; the subtree figures are those of the registers
-nearest the mean (an extractor leaf at ss, a lane 2 leaf at ff). Run F5's tree had clusters of at
-most 24 sinks; the present tree's subtrees, with the flow's own leaves, are one to two levels deeper,
-and the table and the expected insertion below are run F5's until they are measured again on a routed
-block with the present tree.
+the fast corner, midway between early and late paths, on the extracted parasitics of run C5's final
+database (the flow's OpenRCX extraction at the two corners). ``make clock-tree`` prints these levels
+for the register nearest the mean, the earliest and the latest; the ranges cover those three paths.
 
-.. table:: clk_trk levels
+.. table:: clk_trk levels, run C5
 
-   =====================================  ==========================  ===============  ===============
-   Level                                  Cells                       ss_100C_1v60     ff_n40C_1v95
-   =====================================  ==========================  ===============  ===============
-   root, branch and side buffers          3 ``clkbuf_16``             1.29 to 1.43 ns  0.50 to 0.55 ns
-   entry delay cells                      0 to 3 delay cells          0 to 0.97 ns     0 to 0.33 ns
-   clock gate                             ``sdlclkp_4``               0.31 ns          0.09 ns
-   gate drive buffer                      1 ``clkbuf_16``             0.34 ns          0.13 to 0.14 ns
-   subtree                                3 to 5 buffers              2.2 ns           0.65 ns
-   =====================================  ==========================  ===============  ===============
+   =====================================  ==============================  ===============  ===============
+   Level                                  Cells                           ss_100C_1v60     ff_n40C_1v95
+   =====================================  ==============================  ===============  ===============
+   root, branch and side buffers          3 ``clkbuf_16``                 1.41 to 1.48 ns  0.54 to 0.55 ns
+   entry delay cells                      1 or 2 delay cells              0.53 to 0.94 ns  0.33 to 0.34 ns
+   clock gate or strip tap                ``sdlclkp_4`` or ``clkbuf_16``  0.21 to 0.31 ns  0.08 to 0.09 ns
+   subtree: the builder's levels          2 or 3 ``clkbuf_16``            1.22 to 1.34 ns  0.29 to 0.53 ns
+   own leaf                               1 ``clkbuf_8``                  0.31 to 0.69 ns  0.10 to 0.22 ns
+   =====================================  ==============================  ===============  ===============
 
-The expected insertion delay is the sum of the levels on the way to a register of the latest entry,
-which the others are brought to with delay cells: about 1.4 + 0.7 + 0.3 + 2.2 ns = 4.6 ns at the slow
-corner (the extractor, whose gate drives its subtree without a drive buffer) and 0.5 + 0.3 + 0.1 +
-0.1 + 0.65 ns = 1.7 ns at the fast corner. Every entry, every macro clock pin and every port register
-is brought to within 0.06 ns of the latest entry's mean arrival, first on the placement estimate and
-again on the global routes (4.83 ns there at the slow corner in run F5). The expected register
-insertion delay is therefore 4.6 ns at the slow corner and 1.7 ns at the fast corner, and ``make
-clock-tree`` checks the routed block's mean against it with a margin of 15%, each corner on its own
-extraction. The top balances against these figures.
+The expected insertion delay is the sum of the levels on the way to the register nearest the mean:
+1.48 + 0.78 + 0.31 + 1.26 + 0.31 ns = 4.14 ns at the slow corner (an engine 1 register) and
+0.55 + 0.34 + 0.09 + 0.35 + 0.17 ns = 1.51 ns at the fast corner (a lane 0 register). The entries are
+brought to the latest entry's mean arrival with delay cells, first on the placement estimate and again
+on the global routes. The expected register insertion delay is
+therefore 4.1 ns at the slow corner and 1.5 ns at the fast corner, and ``make clock-tree`` checks the
+routed block's mean against it with a margin of 15%, each corner on its own extraction. The top
+balances against these figures (integration notes, section 4).
 
-Registers of one entry spread over their subtree: in run F5 the register arrivals spread over
-1.15 ns at the slow corner and 0.38 ns at the fast one. The latest register sits on an extractor
-leaf that takes 1.38 ns at ss (``clkbuf_leaf_41``, a quarter of the extractor's subtree), and the
-earliest was a lane 3 register that the tree builder left on a level-2 branch beside six leaf
-buffers; the post-route stage moves such a register to its nearest leaf.
+Registers of one entry spread over their subtree: in run C5 the register arrivals spread over
+0.90 ns at the slow corner and 0.32 ns at the fast one. The earliest registers are the sample capture
+registers on the north tap and lane 0's (unit means 3.91 ns at the slow corner against the block's
+4.14 ns); the latest sit on a central-tap leaf under the
+third-level net ``clknet_3_7_0_clk_trk_central_tap_net``, which drives 15 leaf buffers over about
+0.5 pF and is over the slew limit (run C5's record lists it with the other slew misses).
 
 9.4 Resets
 ----------

@@ -15,7 +15,7 @@ set macro_clock_pins {clk_trk 12 clk_cfg 0}
 
 # Expected mean register insertion delay of clk_trk on extracted parasitics
 # (specification, section 9.3), held within 15%
-set expected_insertion {slow 4.6 fast 1.7}
+set expected_insertion {slow 4.1 fast 1.5}
 set insertion_margin   0.15
 
 # One corner per session, because with several corners loaded OpenSTA mixes

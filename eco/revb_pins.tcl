@@ -179,22 +179,11 @@ foreach inst $diodes {
 }
 
 # repair_antennas numbers its diodes upwards from the first free ANTENNA_
-# name and does not look again, so a gap left by a removed diode makes it
-# create a taken name and crash. The highest-numbered diodes take the freed
-# names instead.
-set numbers {}
-foreach inst [$block getInsts] {
-  if {[regexp {^ANTENNA_([0-9]+)$} [$inst getName] -> number]} {
-    lappend numbers $number
-  }
-}
-set highest [lsort -integer -decreasing $numbers]
-for {set number 1} {$number <= [llength $numbers]} {incr number} {
-  if {[$block findInst ANTENNA_$number] eq "NULL"} {
-    [$block findInst ANTENNA_[lindex $highest 0]] rename ANTENNA_$number
-    set highest [lrange $highest 1 end]
-  }
-}
+# name and does not look again, so a gap in the numbering makes it create a
+# taken name and crash. The base's electrical stage leaves about a thousand
+# such gaps (the diodes that it takes out), so renaming diodes to close them
+# would rename base cells; the route stage sets the base's diodes aside under
+# other names while repair_antennas runs instead (eco/revb_route.tcl).
 
 # Port buffers onto the first buffers' nets, repeaters out
 foreach port_buffer $port_buffers first_buffer $first_buffers {

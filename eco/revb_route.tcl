@@ -22,8 +22,53 @@ proc command_antennas {} {
   }
   return $violations
 }
-for {set round 0} {$round < 3 && [command_antennas]} {incr round} {
+
+# repair_antennas numbers its new diodes upwards from the first free ANTENNA_
+# name and does not look again, so a gap in the numbering (the base's
+# electrical stage leaves about a thousand, and this ECO removes the diodes of
+# the command chains) makes it create a taken name and crash. Run C5's first
+# Revision B closed the gaps by renaming base diodes: 619 of the 632 diodes
+# that the comparison with the base counted as removed stood, under a new
+# name, where an added one stands, and the cap was exceeded (1,440 cells).
+# Here every ANTENNA_ cell is
+# set aside under another name while repair_antennas runs, the new diodes are
+# then numbered above the highest base number, and the others get their names
+# back: no existing cell changes its name.
+proc repair_antennas_keeping_names {} {
+  set block [ord::get_db_block]
+  set kept {}
+  set highest 0
+  foreach inst [$block getInsts] {
+    if {[regexp {^ANTENNA_([0-9]+)$} [$inst getName] -> number]} {
+      lappend kept $inst $number
+      set highest [expr {max($highest, $number)}]
+    }
+  }
+  foreach {inst number} $kept {
+    $inst rename btk_kept_diode_$number
+  }
   repair_antennas
+  set new {}
+  foreach inst [$block getInsts] {
+    if {[regexp {^ANTENNA_([0-9]+)$} [$inst getName] -> number]} {
+      lappend new [list $number $inst]
+    }
+  }
+  set index 0
+  foreach entry [lsort -integer -index 0 $new] {
+    [lindex $entry 1] rename btk_new_diode_[incr index]
+  }
+  for {set i 1} {$i <= $index} {incr i} {
+    [$block findInst btk_new_diode_$i] rename ANTENNA_[expr {$highest + $i}]
+  }
+  foreach {inst number} $kept {
+    $inst rename ANTENNA_$number
+  }
+  puts "Antenna repair: $index diodes, named ANTENNA_[expr {$highest + 1}] and up"
+}
+
+for {set round 0} {$round < 3 && [command_antennas]} {incr round} {
+  repair_antennas_keeping_names
   global_connect
   detailed_route {*}$route_options
 }

@@ -100,10 +100,13 @@ extraction):
   sits in the central strip north of it (y = 480 to 550 um), so each of
   those nets runs about 600 um round the macro; its port 1, which the
   formatter reads at the command rate, faces the strip;
-- small gates whose nets were under 0.45 ns when the round listed its
-  candidates, or that it resized too little (``nor2_1``, ``a21oi_1``,
-  ``a21oi_2``, ``o21ai_0``; 0.50 to 0.94 ns, the worst
-  ``u_engine0/_04424_``, a ``nor2_1`` into 32 fF);
+- small gates (``nor2_1``, ``a21oi_1``, ``a21oi_2``, ``o21ai_0``; 0.50 to
+  0.94 ns), none of them among the round's candidates. The worst,
+  ``u_engine0/_04424_``, is a ``nor2_1`` into one pin: on the detailed
+  routes its load was an ``o311ai_2``, which the round made an
+  ``o311ai_4`` and moved 12 um, and the larger input pin put the net at
+  0.94 ns into 32 fF. The round does not judge again the nets that feed
+  the cells it resizes;
 - the lane read address bit 7 (``lane_read_address[7]``, 0.59 ns, and
   ``u_lane0/port0_address[7]``, 0.53 ns; 7.74 ns before the round), one of
   the round's own buffer splits (0.55 ns) and one flop output (0.51 ns).

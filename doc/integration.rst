@@ -15,10 +15,10 @@ the south. Two revisions are delivered. The base revision sends the phase comman
 Revision B moves them to the middle third of the south edge and widens two port budgets, and is
 otherwise the same routed design (interface specification, section 2).
 
-Figures in these notes come from the routed database of run F6 and from the hand-off views that
-``make handoff`` wrote from it and from Revision B's database built on it, unless another run is
-named. Run F6 is not signed off: slew and one antenna net are open (the block's README lists them),
-so these views are those of the best routed database, not of a signed-off one.
+Figures in these notes come from the routed database of run C5 (release 1.0) and from the hand-off
+views that ``make handoff`` wrote from it and from Revision B's database built on it, unless another
+run is named. Run C5 is not signed off: slew and one SRAM output's capacitance are open (the block's
+README lists them), so these views are those of the best routed database, not of a signed-off one.
 
 2 Hand-off Views
 ================
@@ -67,7 +67,7 @@ that corner. The header of each file gives the arrivals that it uses.
 Pins are 1 um deep at the die edge. North and south pins are met2 (0.28 um wide, 2.76 um pitch), east
 and west pins are met3 (0.30 um wide, 2.72 um pitch). The table below gives each group's edge and span
 in run F1. A span on the north or south edge is the x range of the pin centres, and on the east or west
-edge the y range, both from the block's origin, read from each revision's abstract of run F6.
+edge the y range, both from the block's origin, read from each revision's abstract of run C5.
 
 .. table:: Pins by edge
 
@@ -102,30 +102,30 @@ views as pins without arcs.
 data with the block against the block's mean register arrival, since every port budget is counted from
 it.
 
-The table below gives, for run F6, the mean register arrival from an ideal edge at the clock pin, the
+The table below gives, for run C5, the mean register arrival from an ideal edge at the clock pin, the
 shortest and longest register arrival that the timing views carry (``min_clock_tree_path`` and
 ``max_clock_tree_path``, rising edge), and the mean that the hand-off SDC uses. Macros are left out of
 both means, which lie midway between early and late arrival with the 5% derates. The SDC mean also
 contains the delay of the SDC's ``sky130_fd_sc_hd__clkbuf_8`` driver into the clock pin.
 
-.. table:: Clock insertion delay, run F6, base revision
+.. table:: Clock insertion delay, run C5, base revision
 
    =======  ======  ========================  ===============  ===============  ========
    Clock    Corner  Mean from the pin (ns)    Shortest (ns)    Longest (ns)     SDC (ns)
    =======  ======  ========================  ===============  ===============  ========
-   clk_trk  ss      4.564                     4.142            5.148            4.619
-   clk_trk  tt      2.537                     2.307            2.858            2.566
-   clk_trk  ff      1.661                     1.522            1.843            1.680
-   clk_cfg  ss      0.754                     0.741            0.766            0.889
+   clk_trk  ss      4.089                     3.665            4.567            4.144
+   clk_trk  tt      2.269                     2.065            2.574            2.298
+   clk_trk  ff      1.488                     1.360            1.684            1.507
+   clk_cfg  ss      0.754                     0.740            0.766            0.889
    clk_cfg  tt      0.436                     0.427            0.445            0.510
    clk_cfg  ff      0.299                     0.292            0.305            0.347
    =======  ======  ========================  ===============  ===============  ========
 
-Revision B's tree is frozen, and its views give the same figures within 1 ps where read (clk_trk at
-ss: 4.565, 4.142 and 5.147 ns). The specification (section 9.3) expects 4.6 ns at ss and 1.7 ns at ff
-within 15%, which the block's own check holds. The clk_trk registers spread over about 1 ns at ss
-(1.006 ns by the block's own check): the extractor's transport registers to lane 0 hang on a slow
-leaf. Setup and hold inside the block pass with this spread; the top sees it only through the
+Revision B's tree is frozen; on run F6 its views gave the base's figures within 1 ps. The specification (section 9.3) expects 4.1 ns at ss and
+1.5 ns at ff within 15%, which the block's own check holds on the flow's extraction (4.143 and
+1.507 ns). The clk_trk registers spread over 0.90 ns at ss by the block's own check: the sample
+capture and lane 0 registers are the earliest, and a register-file leaf under an overloaded
+central-tap net the latest. Setup and hold inside the block pass with this spread; the top sees it only through the
 shortest and longest arrivals above.
 
 5 Port Budgets
@@ -174,15 +174,15 @@ cannot hold it, so the views turn it into a setup check against the clock, which
 up to 4.3 ns more slack at ss than the block's bound (run F1). The top must therefore bound
 the path from its reset source to each reset pin itself. Inside the block the pin to first stage path
 took 1.00 ns for ``rst_trk_n`` and 0.67 ns for ``rst_cfg_n`` at ss in F1, without derates; this was
-not measured again on F6.
+not measured again on F6 or C5.
 
 7 Power
 =======
 
 The block has one supply, VDD and VSS, joined only through the met5 straps of section 3.2. The
 sign-off static drop took each strap as fed at both ends, 1 um inside the west and east edges, and each
-SRAM at 6 mW. With those feeds the worst drop was 0.55% (9.85 mV, beside the lane 1 and lane 2
-banks) in run F6, against the
+SRAM at 6 mW. With those feeds the worst drop was 0.55% (9.87 mV, beside the lane 1 and lane 2
+banks) in run C5, against the
 specification's 3% per rail. The top must therefore join every strap at both the west and the east edge,
 or run its own met5 straps across the block on the same pitch and offset, which the abstract allows.
 The top's own drop up to those points adds to the block's, so the two must share the 3%.
@@ -219,17 +219,17 @@ below. The record of the run is kept with the runs.
    ===========  ===========================================================  ==========================
 
 With the 5% derates applied, the hand-off SDC and the mode SDC differed by up to 262 ps at ss in run F1
-(not measured again on F6), because
+(not measured again on F6 or C5), because
 the mode SDC measures from the arrival of one register, which the derates move.
 
 10 Scan and Test
 ================
 
-Scan replaces every flop (5,359 in F6). The table below gives the chains. Shift runs both clocks at
+Scan replaces every flop (5,359 in C5). The table below gives the chains. Shift runs both clocks at
 25 MHz with ``scan_en`` and ``test_mode`` at 1 and both resets held at 1. ``scan_en`` and ``test_mode``
 must be 0 in function, and the timing views assume so.
 
-.. table:: Scan chains, run F6
+.. table:: Scan chains, run C5
 
    ======  =================================  =======  ==========
    Chain   Pins                               Clock    Flops
@@ -247,7 +247,7 @@ test the host must reset both domains and write all 256 calibration words again 
 =======================
 
 The SRAMs have only a typical view, which the block times at every corner with an extra 10% derate.
-The internal setup and hold figures of the block, the power (102.1 mW in F6, 53.9 mW of it in the SRAMs)
+The internal setup and hold figures of the block, the power (102.3 mW in C5, 53.9 mW of it in the SRAMs)
 and the SRAMs' share of the static drop rest on it and are estimates. The port arcs of the timing views
 and the insertion delays of section 4 run through no SRAM, since every input is captured in a flop at its
 pin and every output comes straight from a flop. The means leave the SRAM clock pins out.

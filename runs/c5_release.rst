@@ -146,3 +146,53 @@ register skew limit of 300 ps is not met at either corner (run F6: 1.006 and
 0.321 ns); the earliest registers are the north tap's sample capture
 registers and lane 0's (3.72 ns at ss), the latest a register-file leaf
 under ``clknet_3_7_0_clk_trk_central_tap_net`` (4.62 ns).
+
+4. Sign-off of the base revision
+================================
+
+``signoff run signoff/btk.toml --record -j 4`` on the final database, with
+the pending list of commit 8e232d4 (run C5's electrical row; the antenna
+rows of run F6 taken out, since sign-off fails a row with nothing under it,
+which the run of ``make signoff`` itself showed before it was stopped and
+started again with that list). Its excerpt is in
+``runs/signoff/c5_signoff.txt``; the whole run took 3,788 s with the DRC
+deck last.
+
+.. code-block:: text
+
+   OPEN  electrical   11 of 19 items passed, 920 s
+           fail slew/func/ss_100C_1v60: 76 pins over; worst u_engine0/_12002_/A2 0.9375 ns (at most 0.5), u_engine0/_11999_/Y 0.9375 ns (at most 0.5)
+           fail capacitance/func/ss_100C_1v60: 1 pins over; worst u_lane2/u_bank/u_sram/dout0[29] 31.38 fF (at most 27.56)
+           fail slew/func/tt_025C_1v80: 17 pins over; worst u_engine0/_12002_/A2 0.5181 ns (at most 0.5), u_engine0/_11999_/Y 0.5181 ns (at most 0.5)
+           fail capacitance/func/tt_025C_1v80: 1 pins over; worst u_lane2/u_bank/u_sram/dout0[29] 29.61 fF (at most 27.56)
+   PASS  slack        36 of 36 items passed, 924 s
+   PASS  clocks       16 of 16 items passed, 1094 s
+   PASS  lvs          11 of 11 items passed, 1994 s
+   PASS  drc          3 of 3 items passed, 3788 s
+   SIGNOFF OPEN btk (not signed off): 28 passed; open: electrical; not applicable: frozen, rebuilt, levels, faults, record
+
+.. table:: Base revision, run F6 against run C5 (sign-off)
+
+   ====================================  ========================  ========================
+   figure                                F6                        C5
+   ====================================  ========================  ========================
+   slew pins over 0.5 ns, ss / tt / ff   504 / 145 / 96            76 / 17 / 0
+   worst slew at ss                      1.795 ns                  0.938 ns
+   capacitance pins over                 0                         1 (31.38 fF for 27.56)
+   antenna nets                          1                         0
+   setup slack, worst corner             met (+0.107 ns)           +0.084 ns
+   hold slack, worst corner              met (+0.075 ns)           +0.048 ns (ff)
+   clk_trk port register skew at ss      met                       0.341 ns (limit 0.5)
+   worst clock pin slew at tt            met                       108.52 ps (limit 150)
+   IR drop, worst rail                   passed                    0.549% (9.87 mV)
+   power, workload run                   102.09 mW                 102.28 mW
+   DRC, LVS, routing                     passed                    passed
+   checks passed                         27                        28
+   ====================================  ========================  ========================
+
+The mutation check passed (2 of 2 items) with five surviving mutants noted
+(numbers 2, 91, 93, 101 and 108 of its draw: a reset of the sample input's
+frame error flag, an engine's noise settling start, an engine's gain shift
+slot, the register port's start and a lane's write valid reset). Run F6's
+draw had the same five survivors; its excerpt left the notes out. They are
+open: each needs a bench case that observes it.

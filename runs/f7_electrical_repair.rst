@@ -292,3 +292,55 @@ two rounds (``ELECTRICAL_ROUNDS``), keeping the round with the fewest
 violations. Against the post-route stage on F6 (4.3 hours, 441 to 501 slow
 pins), this round took about half the time and left 177 pins, most of them
 on the clock nets that the tree of commit a127499 takes out.
+
+8. Clock tree nets split on run C5's detailed routes (study)
+============================================================
+
+The stage leaves the clock tree's nets alone by default
+(``ELECTRICAL_CLOCK_SPLIT = 0``, section 6). On run C5's tree (leaf buffers
+of the flow's own) only a few clock nets are near the limit, so the split
+was tried again there: the stage of commit aa30e5b with
+``ELECTRICAL_CLOCK_SPLIT = 1`` on a copy of C5's detailed routes, in a
+scratch build folder with 6 threads (9,163 s), beside C5's own stage with
+the default. It split nine clock nets two ways (0.46 to 0.80 ns, 0.195 to
+0.498 pF; ``clknet_3_7_0_clk_trk_central_tap_net``, the worst, 0.498 pF),
+and hold before its repair fell to -0.522 ns on 156 endpoints, all scan
+data inputs (``SCD``) behind registers whose clock the split made later or
+earlier; the hold repair brought it to +0.050 ns on the extraction with
+the new nets on the placement estimate. The round then changed 307 cells
+and rerouted 688 nets with 0 router violations; three antenna rounds
+followed (58, 6 and 2 nets; 319, 29 and 3 diodes).
+
+.. code-block:: text
+
+   Electrical routed   slew   298 slow  114 fast, capacitance   2 slow   0 fast, setup 0.120 ns (TNS 0.000, 0 endpoints), hold 0.047 ns (TNS 0.000, 0 endpoints), antenna nets 0, cells 119400 (diodes 3100)
+   Round 1: 152 nets over 0.45 ns
+   Round 1: 307 cells new, resized or moved; 688 nets to route again
+   Round 1: 1169 disconnected diodes taken out
+   Electrical round1   slew    47 slow    0 fast, capacitance   3 slow   1 fast, setup 0.077 ns (TNS 0.000, 0 endpoints), hold 0.043 ns (TNS 0.000, 0 endpoints), antenna nets 0, cells 118814 (diodes 2282)
+
+The 47 slow pins lie on 21 nets (the study's net listing on the round's
+extraction): three clock nets at 0.51 to 0.53 ns (one of the split's own
+copies, and the lane 0 and lane 1 nets above their leaves), four repeaters
+of the round into the calibration table's write inputs with 7 to 18
+diodes (0.50 to 0.54 ns), small gates of the engines and the extractor
+(``nor2_1``, ``nand2_1``, ``a21oi_1``, ``o21ai_0``: 0.50 to 0.97 ns),
+three extractor transport flops with hold cells on their outputs, and the
+lane address bit 7 nets (0.55 and 0.51 ns, from 7.74 and 2.82 ns). The
+capacitance misses are three lane 2 SRAM outputs (``dout0[15]``,
+``dout0[23]``, ``dout0[29]``, up to 0.04 pF on 0.0276) that were within the
+limit when the round listed its candidates and grew when their
+neighbours were rerouted.
+
+The same stage was then run on that round's database as its input (4
+threads), as a stand-in for a second round. It listed 54 nets over
+0.45 ns, changed 58 cells and left 152 nets to route again, and crashed in
+its first antenna repair after the detailed route (``Signal 11 received``,
+in ``grt::RepairAntennas::insertDiode`` and ``odb::dbInst::getBBox``).
+``repair_antennas`` names its diodes upwards from the first free
+``ANTENNA_`` name and does not look again; the first round had taken out
+1,169 disconnected diodes, whose names left gaps, so a new diode met a
+taken name. The stage's own second round (``ELECTRICAL_ROUNDS=2``) meets
+the same gaps by the same cause (not run), so the stage runs one round
+until it names its diodes as Revision B's route stage now does (the base's
+diodes set aside while ``repair_antennas`` runs).

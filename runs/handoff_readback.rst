@@ -205,3 +205,30 @@ the worst of each kind, read from ``build/handoff/*/check/``.
 The hand-off SDC's mean clk_trk arrival, with the SDC's clock driver, is 4.619 ns at ss, 2.566 ns at
 tt and 1.680 ns at ff on the base revision; ``doc/integration.rst``, section 4, gives the rest.
 ``make handoff-check-bad`` was not run again on F6.
+
+H3: hand-off views of C5
+========================
+
+``make handoff`` in run C5's clone wrote and read back the base revision's views from C5's final
+database (``build/handoff/base``, two threads a session and three sessions at a time, beside the
+base sign-off run). Every check passed (no FAIL line in ``build/handoff/base/check/readback.txt``).
+The figures below are the worst of each kind, read from ``build/handoff/base/check/``.
+
+.. list-table:: Read-back of run C5, base revision, worst difference from the block
+   :header-rows: 1
+
+   * - View
+     - Base revision
+   * - LEF in a test top (size, 224 pins, edges, obstructions li1 to met4, met5 open, 44 VDD and 45 VSS straps)
+     - pass, 222 signal pins, 0 off their edge
+   * - GDS (top cell, outline, 224 labels inside their pins, 8,204 met5 shapes inside the straps)
+     - pass
+   * - SDC, both modes, port slack without derates, 5 ps
+     - 0.6 ps at ss, 0.3 ps at tt, 0.2 ps at ff
+   * - Liberty in the test top, port slack, 5 ps, reset pins left out
+     - 0.4 ps at ss, 0.3 ps at tt, 0.2 ps at ff
+
+The hand-off SDC's mean clk_trk arrival, with the SDC's clock driver, is 4.144 ns at ss, 2.298 ns at
+tt and 1.507 ns at ff; ``doc/integration.rst``, section 4, gives the rest. Revision B's views were
+first written from a Revision B that failed its cap; that run was stopped, and the views follow
+Revision B's rebuild. ``make handoff-check-bad`` was not run again on C5.

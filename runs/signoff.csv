@@ -2,19 +2,19 @@ name,figure,value
 btk,bench_latency_cycles,26
 btk,bench_set_cycles,73
 btk,bench_update_cycles,1050
-btk,cell_area_um2,646556
+btk,cell_area_um2,637984
 btk,core_area_um2,4.38634e+06
 btk,die_area_um2,4.49014e+06
 btk,excepted_endpoints,868
 btk,exceptions,15
-btk,hold_slack_ns,0.075166
+btk,hold_slack_ns,0.048193
 btk,max_delays_ns,12
 btk,period_ns,12
-btk,power_mw,102.091
-btk,setup_slack_ns,0.107383
+btk,power_mw,102.277
+btk,setup_slack_ns,0.084112
 btk,synth_cells,70425
 btk,timed_endpoints,22222
-btk,wire_length_um,3.55144e+06
+btk,wire_length_um,3.52918e+06
 btk_revb,bench_latency_cycles,26
 btk_revb,bench_set_cycles,73
 btk_revb,bench_update_cycles,1050

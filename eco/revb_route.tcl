@@ -30,45 +30,35 @@ proc command_antennas {} {
 # Revision B closed the gaps by renaming base diodes: 619 of the 632 diodes
 # that the comparison with the base counted as removed stood, under a new
 # name, where an added one stands, and the cap was exceeded (1,440 cells).
-# Here every ANTENNA_ cell is
-# set aside under another name while repair_antennas runs, the new diodes are
-# then numbered above the highest base number, and the others get their names
-# back: no existing cell changes its name.
-proc repair_antennas_keeping_names {} {
+# Renaming them only while repair_antennas ran left the detailed router
+# without access points for them (DRT-1231). Each gap is now held by an
+# unplaced, unconnected placeholder while repair_antennas runs, so its
+# diodes take names above the highest, and the placeholders are then
+# destroyed: no existing cell changes its name.
+proc repair_antennas_above_base {} {
   set block [ord::get_db_block]
-  set kept {}
+  set master [[ord::get_db] findMaster sky130_fd_sc_hd__diode_2]
   set highest 0
   foreach inst [$block getInsts] {
     if {[regexp {^ANTENNA_([0-9]+)$} [$inst getName] -> number]} {
-      lappend kept $inst $number
       set highest [expr {max($highest, $number)}]
     }
   }
-  foreach {inst number} $kept {
-    $inst rename btk_kept_diode_$number
-  }
-  repair_antennas
-  set new {}
-  foreach inst [$block getInsts] {
-    if {[regexp {^ANTENNA_([0-9]+)$} [$inst getName] -> number]} {
-      lappend new [list $number $inst]
+  set placeholders {}
+  for {set number 1} {$number <= $highest} {incr number} {
+    if {[$block findInst ANTENNA_$number] eq "NULL"} {
+      lappend placeholders [odb::dbInst_create $block $master ANTENNA_$number]
     }
   }
-  set index 0
-  foreach entry [lsort -integer -index 0 $new] {
-    [lindex $entry 1] rename btk_new_diode_[incr index]
+  repair_antennas
+  foreach inst $placeholders {
+    odb::dbInst_destroy $inst
   }
-  for {set i 1} {$i <= $index} {incr i} {
-    [$block findInst btk_new_diode_$i] rename ANTENNA_[expr {$highest + $i}]
-  }
-  foreach {inst number} $kept {
-    $inst rename ANTENNA_$number
-  }
-  puts "Antenna repair: $index diodes, named ANTENNA_[expr {$highest + 1}] and up"
+  puts "Antenna repair: [llength $placeholders] gaps held below ANTENNA_$highest"
 }
 
 for {set round 0} {$round < 3 && [command_antennas]} {incr round} {
-  repair_antennas_keeping_names
+  repair_antennas_above_base
   global_connect
   detailed_route {*}$route_options
 }

@@ -231,4 +231,9 @@ The figures below are the worst of each kind, read from ``build/handoff/base/che
 The hand-off SDC's mean clk_trk arrival, with the SDC's clock driver, is 4.144 ns at ss, 2.298 ns at
 tt and 1.507 ns at ff; ``doc/integration.rst``, section 4, gives the rest. Revision B's views were
 first written from a Revision B that failed its cap; that run was stopped, and the views follow
-Revision B's rebuild. ``make handoff-check-bad`` was not run again on C5.
+Revision B's rebuild. ``make handoff-check-bad`` ran on C5's base views and saw each broken view
+fail at exactly the faults put in: three unannotated drivers in the SPEF, 196 SDC differences, all
+on the sample ports whose budget was changed, three Liberty differences (``cmd_valid`` without arcs,
+``smp_valid`` moved), and the LEF and GDS faults (a pin moved to the north edge, the met2
+obstruction taken out, a met5 box, a label taken out and one moved, a met5 shape outside the
+straps).

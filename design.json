@@ -66,7 +66,8 @@
       "+test=reset_cfg",
       "+test=reset_both",
       "+test=gaps +seed=7",
-      "+test=limits"
+      "+test=limits",
+      "+test=answer"
     ],
     "timescale": "1ns/1ps"
   },

@@ -27,6 +27,9 @@ RESET_TRK_LENGTH = (20, 6)
 RESET_CFG_LENGTH = (14, 4)
 # Launch of an offset write, from the boundary, that lands near the formatter's read of element 0
 CAL_READ_BASE = 20
+# Launch of a register write, from the boundary, that is performed a few cycles before the next
+# boundary of a 16-set interval at 80 cycles a set
+RESTART_LAUNCH = 16 * 80 - 16
 
 CONTROL = 0x000
 INTERVAL_SETS = 0x001
@@ -881,6 +884,27 @@ def run_limits():
     return case
 
 
+def run_answer():
+    case = Case("answer", 131)
+    start(case)
+    case.write(NOISE_Q, (8 << 16) | 16)
+    case.interval(period=80)
+    case.interval(period=80)
+
+    # RESTART performed a few cycles ahead of a boundary, its answer still crossing back
+    for number in range(2):
+        case.write(CONTROL, 1, concurrent=True, nowait=True, at_cycle=RESTART_LAUNCH)
+        case.interval(period=80)
+        case.sync()
+        case.read(CONTROL)
+        case.interval(period=80)
+        case.interval(period=80)
+    case.drain()
+    case.read(CONTROL)
+    case.read(STATUS)
+    return case
+
+
 RUNS = [
     (run_workload, "a set every 80 cycles at the shortest interval with a stretched last set, sets started "
                    "in every frame phase, and the figures"),
@@ -904,6 +928,7 @@ RUNS = [
     (run_gaps, "random smp_valid gaps, elements dropping out in staggered spells, clk_cfg at 39.7 ns"),
     (run_limits, "register extremes that saturate the covariance and gain terms, every element weak or "
                  "overflowed, PRODUCT_SHIFT 0 and 15"),
+    (run_answer, "RESTART written just ahead of a boundary while its answer crosses back, read after it"),
 ]
 
 README = """\

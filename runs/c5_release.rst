@@ -194,5 +194,31 @@ The mutation check passed (2 of 2 items) with five surviving mutants noted
 (numbers 2, 91, 93, 101 and 108 of its draw: a reset of the sample input's
 frame error flag, an engine's noise settling start, an engine's gain shift
 slot, the register port's start and a lane's write valid reset). Run F6's
-draw had the same five survivors; its excerpt left the notes out. They are
-open: each needs a bench case that observes it.
+draw had the same five survivors; its excerpt left the notes out.
+
+After the release run a bench run of its own, ``answer``, was added (commit
+7b395cf): a ``CONTROL.RESTART`` write launched a few cycles ahead of a
+boundary, while its answer is still crossing back to clk_cfg, twice, with
+``CONTROL`` read after each boundary and the fresh pass checked once.
+Mutant 101 starts the same access again every three cycles while the
+request level stays high, and the run fails on it (``host: read 000:
+expected 00000000 (mask ffffffff), got 00000001``). ``signoff run --only
+bench,mutants`` on that commit (4 threads): bench 16 of 16 items passed,
+mutants 2 of 2, with 101 caught by ``test=answer`` and the other four still
+noted as survivors. These four were reconstructed by hand and probed in the
+bench, and each is argued equivalent at the ports under the interface's
+rules; the arguments are not proofs, and the mutants stay listed:
+
+- 2: ``frame_error`` keeps its value through the first reset edge only;
+  its one reader, the ``FRAME_ERR`` flag, sees it one edge later, which is
+  still inside the 20 clk_trk cycles that the reset must last.
+- 91: engine 1's ``noise_qr`` differs only in the cycle after a pass start;
+  its one reader loads at slot 3, two cycles later, by when the values
+  agree (probed over all runs).
+- 93: engine 0's ``gain_shift`` loaded every cycle equals a load at slot 7
+  while a pass runs, because ``variance`` changes only at slot 6; it can
+  differ only in frame 0 after a reset or start, whose work belongs to no
+  element and is never written. Argued, not observed.
+- 108: lane 2 writes stale sums to its bank during reset and one cycle
+  after; every such entry is written again by the first fresh set before
+  anything reads it.

@@ -64,7 +64,7 @@ parasitics unless a corner is named.
 | IR drop | 3% per rail | 0.549% (9.87 mV), fed at both ends of every met5 strap | sign-off ir, C5 |
 | DRC and LVS | clean | DRC passed (3 of 3 items), LVS matched (SRAMs as the kit's black boxes), routing passed | sign-off drc, lvs and routing, C5 |
 | Power (workload run) | | 102.28 mW at tt (53.86 mW of it in the SRAMs) | sign-off power, C5 |
-| Mutation check | the sign-off's bar | passed, with five surviving mutants noted; each still needs a bench case | sign-off mutants, C5 |
+| Mutation check | the sign-off's bar | passed, with five surviving mutants noted; after bench run `answer`, four (argued equivalent, not proven) | sign-off mutants, C5; `signoff run --only bench,mutants` at 7b395cf |
 
 ## Status
 
@@ -101,8 +101,11 @@ overtaken by those fixes. Run C5 is the closing run of this revision.
 - Capacitance: one lane 2 SRAM output (`dout0[29]`, 31.38 fF at ss for
   27.56) that grew when the stage rerouted its neighbours.
 - Own register skew limit (300 ps): 0.902 ns at ss, 0.323 ns at ff.
-- Five mutants survive the bench (the mutation check passes with them
-  noted; run C5's record, section 4).
+- Four mutants survive the bench (the mutation check passes with them
+  noted). Of the five in C5's sign-off, mutant 101 is caught by the bench
+  run `answer` added after the release run (commit 7b395cf); the other four
+  are argued equivalent at the ports, without proof (run C5's record,
+  section 4).
 
 A study on a copy of C5's detailed routes (study T2 in the run table,
 `runs/f7_electrical_repair.rst`, section 8) ran the electrical stage with

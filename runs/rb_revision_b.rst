@@ -270,3 +270,49 @@ passed frozen (8 of 8 items), slack at every corner and mode, clocks, equiv,
 gatesim, routing, LVS and the eco_cells goal; antenna and electrical are
 open on the base's figures (``btk_revb`` rows in ``signoff/pending``); drc:
 PASS (3 of 3 items passed). Verdict: SIGNOFF OPEN btk_revb (not signed off): 28 passed; open: antenna, electrical; not applicable: rebuilt, levels, faults, record.
+
+7. Run on C5
+============
+
+``make signoff`` built Revision B on run C5's final database first with the ECO of commit aa30e5b
+(revb_1_pins 94 s, revb_2_route 3,829 s beside the base sign-off, revb_final 146 s), and
+``make eco-compare`` failed:
+
+.. code-block:: text
+
+   other            656       720        12        52      1440
+   FAIL  disturbed cells: 1440 over the cap of 1000
+
+The pin stage closed every gap in the ``ANTENNA_`` numbering by renaming the highest-numbered
+diodes, because ``repair_antennas`` names its diodes upwards from the first free name and crashes on
+a taken one. The base's electrical stage had taken out 1,147 disconnected diodes, so about 1,160
+names were free below the highest: 619 of the 632 diodes counted as removed stood, under a new name,
+exactly where an added one stands. That build, its sign-off run and its hand-off views were stopped.
+A first fix set every base diode aside under another name while ``repair_antennas`` ran; the
+detailed router after it then found no access points for the renamed diodes (``DRT-1231``) and the
+stage stopped. The route stage now holds each gap with an unplaced, unconnected placeholder while
+``repair_antennas`` runs and destroys the placeholders after it, so its diodes take names above the
+base's highest (``Antenna repair: 1160 gaps held below ANTENNA_3425``) and no base cell is renamed.
+
+Rebuilt with commit b3c7d24 (revb_2_route 1,788 s, revb_final 146 s), the ECO found the two
+channels beside the calibration table at x = 1,412.2 to 1,582.4 um and 2,062.2 to 2,232.4 um, took
+out the 88 repeaters and 13 diodes of the old command chains, routed the nets again, and repaired
+antennas in two rounds (11 nets and 18 diodes, then 1 and 1; no antenna violation left on a command
+net). ``make eco-compare`` passed (``runs/signoff/c5_revb_eco_compare.txt``):
+
+.. code-block:: text
+
+   Class          added   removed   resized     moved     total
+   clock              0         0         0         0         0
+   flop               0         0         0         0         0
+   other             31       101        12        25       169
+   Disturbed standard cells 169, cap 1000 (physical-only cells not counted)
+   Pins changed 22: 22 allowed, 0 others
+   ECO compare: PASS
+
+The final stage's own report at the slow corner gives the command ports +2.65 ns of setup slack
+(``cmd_phase[7]``: clock arrival at its flop 4.572 ns, clock-to-Q 0.910 ns, two repeaters and the
+port buffer 1.235 ns, against 6.6 ns of output delay from the mean arrival of 4.331 ns) and +0.44 ns
+of hold slack (``cmd_element[3]``). Before the repair, with the old chains' first buffers driving
+the new pins, the worst was +2.91 ns. The frozen check's exceptions are 143 of the 155
+candidates.

@@ -120,15 +120,18 @@ without the split (`ELECTRICAL_ROUNDS=1`), the setting that has run in
 full; a second round needs the diode naming of Revision B's route stage
 (below) first.
 
-**Revision B** (`eco/`, `signoff/btk_revb.toml`, `runs/rb_revision_b.rst`)
-was first built from C5's routed database by `make signoff` and failed its
-cap (`make eco-compare`: 1,440 disturbed cells), because its pin stage
-renamed 619 base diodes to close the gaps in their numbering; those count
-as removed and added. Its route stage now sets the base's diodes aside
-while `repair_antennas` runs (commit d005de5), and Revision B is being
-rebuilt from C5's database; its earlier figures (on F6: 197 disturbed
-cells, sign-off OPEN on the base's slew and antenna net) are no longer
-current.
+**Revision B** (`eco/`, `signoff/btk_revb.toml`, `runs/rb_revision_b.rst`,
+section 7) is built from C5's final database. Its first build by `make
+signoff` failed its cap (`make eco-compare`: 1,440 disturbed cells) because
+its pin stage renamed 619 base diodes to close the gaps in their
+numbering, which count as removed and added; the route stage now holds the
+gaps with placeholders while `repair_antennas` runs (commit b3c7d24).
+Rebuilt so, it disturbs 169 standard cells (31 added, 101 removed, 12
+resized, 25 moved; no flop, clock-tree cell or macro), moves only the 22
+command pins, and gives the command ports +2.65 ns of setup slack at ss by
+its own report (`make eco-compare` passed,
+`runs/signoff/c5_revb_eco_compare.txt`). Its sign-off run was in progress
+when this was written.
 
 **Hand-off.** `make handoff-base` wrote the base revision's views from C5
 and read every one back (`runs/handoff_readback.rst`, section H3);

@@ -121,7 +121,8 @@ contains the delay of the SDC's ``sky130_fd_sc_hd__clkbuf_8`` driver into the cl
    clk_cfg  ff      0.299                     0.292            0.305            0.347
    =======  ======  ========================  ===============  ===============  ========
 
-Revision B's tree is frozen; on run F6 its views gave the base's figures within 1 ps. The specification (section 9.3) expects 4.1 ns at ss and
+Revision B's tree is frozen, and its views give the same figures within 2 ps (clk_trk at ss: 4.088,
+3.665 and 4.569 ns, SDC 4.143 ns). The specification (section 9.3) expects 4.1 ns at ss and
 1.5 ns at ff within 15%, which the block's own check holds on the flow's extraction (4.143 and
 1.507 ns). The clk_trk registers spread over 0.90 ns at ss by the block's own check: the sample
 capture and lane 0 registers are the earliest, and a register-file leaf under an overloaded
@@ -198,20 +199,20 @@ west and 10.88 um (four rows) north and south between its core and its edge, whi
 9 Read-back
 ===========
 
-Every view of both revisions was read back once from the F6 databases by ``make handoff``, as given
+Every view of both revisions was read back once from the C5 databases by ``make handoff``, as given
 below. The record of the run is kept with the runs.
 
 .. table:: Read-back checks
 
    ===========  ===========================================================  ==========================
-   View         Check                                                        Result, run F6
+   View         Check                                                        Result, run C5
    ===========  ===========================================================  ==========================
    LEF          placed in a test top: class, size, every pin and its shape   pass
                 against the database, edges, obstructions, supply straps
    GDS          top cell, outline, every pin label inside its LEF pin, pin   pass
                 shapes, met5 only inside the supply straps
    SPEF         every driver with a load annotated, each corner              pass
-   SDC          port slack on the hand-off netlist and SPEF against the      within 1.2 ps
+   SDC          port slack on the hand-off netlist and SPEF against the      within 0.6 ps
                 mode SDC on the database, without derates, both modes
    Liberty      port slack of the view in the test top against the netlist   within 0.4 ps, reset pins
                 and SPEF, without derates or drivers                         left out

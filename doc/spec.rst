@@ -799,7 +799,7 @@ Revision B keeps the base floorplan, the macros, the clock tree and every pin bu
 pins, which move from the east edge to the middle third of the south edge (1,214.7 to 2,429.4 um
 from the west edge). They stand in two groups at the mouths of the two channels beside the
 calibration table, not under it: 12 pins from 1,481.9 to 1,512.2 um and 10 from 2,134.6 to 2,159.5 um
-in run F6. The command nets run from
+in runs F6 and C5. The command nets run from
 the formatter in the central strip down those channels and through the south strip; the ECO
 repairs and routes again only the nets that it disturbs.
 

@@ -206,32 +206,42 @@ The hand-off SDC's mean clk_trk arrival, with the SDC's clock driver, is 4.619 n
 tt and 1.680 ns at ff on the base revision; ``doc/integration.rst``, section 4, gives the rest.
 ``make handoff-check-bad`` was not run again on F6.
 
-H3: hand-off views of C5
-========================
+H3: hand-off views of C5, both revisions
+========================================
 
 ``make handoff`` in run C5's clone wrote and read back the base revision's views from C5's final
-database (``build/handoff/base``, two threads a session and three sessions at a time, beside the
-base sign-off run). Every check passed (no FAIL line in ``build/handoff/base/check/readback.txt``).
-The figures below are the worst of each kind, read from ``build/handoff/base/check/``.
+database, and ``make handoff-revb`` those of Revision B from its database rebuilt on C5 (commit
+b3c7d24), into ``build/handoff/base`` and ``build/handoff/revb``, two threads a session and three
+sessions at a time, beside the sign-off runs (Revision B's took 7 minutes). Every check of both
+revisions passed (no FAIL line in either ``check/readback.txt``). The figures below are the worst of
+each kind, read from ``build/handoff/*/check/``.
 
-.. list-table:: Read-back of run C5, base revision, worst difference from the block
+.. list-table:: Read-back of run C5, worst difference from the block
    :header-rows: 1
 
    * - View
      - Base revision
+     - Revision B
    * - LEF in a test top (size, 224 pins, edges, obstructions li1 to met4, met5 open, 44 VDD and 45 VSS straps)
      - pass, 222 signal pins, 0 off their edge
+     - pass, 22 command pins on the south edge (1,481.9 to 2,159.5 um), 0 off their edge
    * - GDS (top cell, outline, 224 labels inside their pins, 8,204 met5 shapes inside the straps)
+     - pass
      - pass
    * - SDC, both modes, port slack without derates, 5 ps
      - 0.6 ps at ss, 0.3 ps at tt, 0.2 ps at ff
+     - 0.6 ps at ss, 0.5 ps at tt, 0.1 ps at ff
    * - Liberty in the test top, port slack, 5 ps, reset pins left out
+     - 0.4 ps at ss, 0.3 ps at tt, 0.2 ps at ff
      - 0.4 ps at ss, 0.3 ps at tt, 0.2 ps at ff
 
 The hand-off SDC's mean clk_trk arrival, with the SDC's clock driver, is 4.144 ns at ss, 2.298 ns at
-tt and 1.507 ns at ff; ``doc/integration.rst``, section 4, gives the rest. Revision B's views were
-first written from a Revision B that failed its cap; that run was stopped, and the views follow
-Revision B's rebuild. ``make handoff-check-bad`` ran on C5's base views and saw each broken view
+tt and 1.507 ns at ff on the base revision and 4.143, 2.298 and 1.507 ns on Revision B;
+``doc/integration.rst``, section 4, gives the rest. Revision B's views were first written from a
+Revision B that failed its cap (``runs/rb_revision_b.rst``, section 7); that run was stopped before
+its read-back ended, and the views above replace it.
+
+``make handoff-check-bad`` ran on C5's base views and saw each broken view
 fail at exactly the faults put in: three unannotated drivers in the SPEF, 196 SDC differences, all
 on the sample ports whose budget was changed, three Liberty differences (``cmd_valid`` without arcs,
 ``smp_valid`` moved), and the LEF and GDS faults (a pin moved to the north edge, the met2

@@ -316,3 +316,9 @@ port buffer 1.235 ns, against 6.6 ns of output delay from the mean arrival of 4.
 of hold slack (``cmd_element[3]``). Before the repair, with the old chains' first buffers driving
 the new pins, the worst was +2.91 ns. The frozen check's exceptions are 143 of the 155
 candidates.
+
+``make revb-sdc-check`` passed (121 port delays of the functional mode at the Revision B budgets, 6.6
+ns on ``cmd_*`` and ``smp_ready``, 5.4 ns on the sample inputs); ``make eco-compare-bad`` and
+``make revb-sdc-check-bad`` failed at exactly the faults of their cases; ``runs/revb_pins.png`` is
+redrawn from this database, and its hand-off views were read back (``runs/handoff_readback.rst``,
+section H3).

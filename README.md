@@ -27,7 +27,7 @@ The picture shows run C5's routed database after the electrical stage and
 before fill: four lane banks in the north row, the engine state banks and the
 calibration table in the south row, logic in red and flops in blue. `make
 picture` draws it. `runs/revb_pins.png` shows Revision B's south-edge pins and
-command routes on C5's database (`make revb-picture`).
+command routes on its database rebuilt on C5 (`make revb-picture`).
 
 ## Targets and results
 
@@ -133,11 +133,10 @@ its own report (`make eco-compare` passed,
 `runs/signoff/c5_revb_eco_compare.txt`). Its sign-off run was in progress
 when this was written.
 
-**Hand-off.** `make handoff-base` wrote the base revision's views from C5
-and read every one back (`runs/handoff_readback.rst`, section H3);
-Revision B's views follow its rebuild. `doc/integration.rst` gives the
-base revision's figures from C5; its read-back table is run F6's until
-Revision B's views are rebuilt.
+**Hand-off.** `make handoff` wrote the views of both revisions from C5's
+databases (Revision B's rebuilt one) and read every one back
+(`runs/handoff_readback.rst`, section H3); `doc/integration.rst` gives
+their figures.
 
 The design is one level: every unit is flattened into `btk`, and no unit is
 hardened as a partition of its own, so flat timing across a hierarchy of

@@ -222,3 +222,45 @@ rules; the arguments are not proofs, and the mutants stay listed:
 - 108: lane 2 writes stale sums to its bank during reset and one cycle
   after; every such entry is written again by the first fresh set before
   anything reads it.
+
+5. Revision B and hand-off
+==========================
+
+Revision B was built from C5's final database, rebuilt after the ECO's fix
+for the diode names (``runs/rb_revision_b.rst``, section 7), and signed off
+by ``signoff run signoff/btk_revb.toml --record -j 4`` at commit b3c7d24
+(``runs/signoff/c5_revb_signoff.txt``, 3,190 s):
+
+.. code-block:: text
+
+   PASS  frozen       8 of 8 items passed, 623 s
+   PASS  slack        36 of 36 items passed, 513 s
+   PASS  drc          3 of 3 items passed, 3190 s
+   PASS  goals        5 of 5 items passed, 0 s
+   SIGNOFF OPEN btk_revb (not signed off): 29 passed; open: electrical; not applicable: rebuilt, levels, faults, record
+
+The goal ``eco_cells`` reads 144 (at most 1,000) as the frozen check counts
+the cells; ``make eco-compare`` counts 169 with the buffers it resized in
+place. Slew is over the limit on 86 pins at ss, the base's 76 and two nets
+that the ECO routed again: the ``cmd_phase[2]`` net into its port buffer
+(0.509 ns, eight diodes of the ECO's antenna rounds) and the calibration
+table's ``din0[8]`` (0.511 ns). The run began with the pending list of
+8e232d4, whose Revision B row named only the base's misses; the row was
+rewritten after the run (commit cb61f8a). Setup is +0.084 ns and hold
++0.048 ns, as on the base.
+
+``make handoff`` wrote and read back the views of both revisions; every
+check passed (``runs/handoff_readback.rst``, section H3).
+
+6. Not run or not met
+=====================
+
+- The base and Revision B are not signed off: slew and one SRAM output's
+  capacitance are open (``signoff/pending``), and the own register skew
+  limit of 300 ps is not met (0.902 ns at ss).
+- The electrical stage ran one round, without the clock tree split; study
+  T2 (``runs/f7_electrical_repair.rst``, section 8) shows the split leaves
+  fewer misses, and a second round needs the diode naming fixed first.
+- No rebuild from an empty build folder at the release commit was run; the
+  stages before 4_cts are run C2's, from identical sources.
+- ``signoff run --release`` was not run, since neither revision passes.

@@ -12,14 +12,15 @@ extractor turns the finished sums into magnitude and phase, two Kalman engines
 update the tracks, and a formatter adds each element's calibration offset. The
 block is one flat level in sky130hd at 83.3 MHz with seven OpenRAM SRAMs.
 
-Run C5 (`runs/c5_release.rst`) is the release run: `make signoff` in a
-clean clone, with the flow of commit aa30e5b from the electrical stage on.
-**The design is not signed off**: the base revision's sign-off ends
-SIGNOFF OPEN with slew and one SRAM output's capacitance open, as listed
-below (section Status) and in `signoff/pending`; its other 28 checks pass,
-setup and hold at every corner and mode, antenna, DRC and LVS among them.
-Revision B (the I/O ECO) and the hand-off views are built from C5's
-database (section Status). RTL freeze is declared (section Status).
+Release 1.0 (commit b3c7d24, section Status) is run C5
+(`runs/c5_release.rst`): the base revision built by `make signoff` in a
+clean clone, Revision B (the I/O ECO) built from it, and the hand-off views
+of both. **The design is not signed off**: both sign-off runs end SIGNOFF
+OPEN with slew and one SRAM output's capacitance open, as listed below
+(section Status) and in `signoff/pending`; every other check passes (28 for
+the base, 29 for Revision B), setup and hold at every corner and mode,
+antenna, DRC and LVS among them. The own register skew limit (300 ps) is
+not met either. RTL freeze is declared (section Status).
 
 ![Layout](runs/layout.png)
 
@@ -65,6 +66,21 @@ parasitics unless a corner is named.
 | DRC and LVS | clean | DRC passed (3 of 3 items), LVS matched (SRAMs as the kit's black boxes), routing passed | sign-off drc, lvs and routing, C5 |
 | Power (workload run) | | 102.28 mW at tt (53.86 mW of it in the SRAMs) | sign-off power, C5 |
 | Mutation check | the sign-off's bar | passed, with five surviving mutants noted; after bench run `answer`, four (argued equivalent, not proven) | sign-off mutants, C5; `signoff run --only bench,mutants` at 7b395cf |
+
+Revision B, built from C5's final database with the ECO of commit b3c7d24
+(`runs/rb_revision_b.rst`, section 7) and signed off by `signoff run
+signoff/btk_revb.toml --record -j 4` (`runs/signoff/c5_revb_signoff.txt`):
+
+| Target | Limit | Measured, Revision B | Source |
+|---|---|---|---|
+| Disturbed standard cells | at most 1,000, no flop added, tree unchanged | 169 (31 added, 101 removed, 12 resized, 25 moved); no flop, clock-tree cell or macro changed; only the 22 command pins moved | `make eco-compare` (`runs/signoff/c5_revb_eco_compare.txt`); sign-off frozen (8 of 8 items) and goal eco_cells: 144 (at most 1,000), as the frozen check counts them |
+| Command output budget | 6.6 ns | +2.65 ns setup, +0.44 ns hold at ss (ECO's own report) | `build/revb/logs/revb_final.log` |
+| Revision B port budgets | exactly 6.6 ns on `cmd_*` and `smp_ready`, 5.4 ns on the sample inputs | 121 functional-mode port delays at those budgets, the rest as the base | `make revb-sdc-check` |
+| Setup and hold | slack at least 0 | +0.084 ns setup at ss, +0.048 ns hold worst (ff); met at every corner and mode | sign-off slack |
+| Slew | 0.5 ns | 86 pins over at ss (the base's 76, and two ECO nets at 0.509 and 0.511 ns), 17 at tt, 0 at ff; not met | sign-off electrical |
+| Capacitance | Liberty limits | the base's one SRAM output; not met | sign-off electrical |
+| Antenna, DRC, LVS | none, clean | antenna 0 nets; DRC passed (3 of 3 items); LVS matched (SRAMs as black boxes) | sign-off antenna, drc, lvs |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF OPEN btk_revb: 29 passed; open: electrical | `runs/signoff/c5_revb_signoff.txt` |
 
 ## Status
 
@@ -130,13 +146,30 @@ Rebuilt so, it disturbs 169 standard cells (31 added, 101 removed, 12
 resized, 25 moved; no flop, clock-tree cell or macro), moves only the 22
 command pins, and gives the command ports +2.65 ns of setup slack at ss by
 its own report (`make eco-compare` passed,
-`runs/signoff/c5_revb_eco_compare.txt`). Its sign-off run was in progress
-when this was written.
+`runs/signoff/c5_revb_eco_compare.txt`). Its sign-off ends SIGNOFF OPEN
+btk_revb with 29 checks passed (frozen, slack, DRC and LVS among them) and
+electrical open: the base's misses and two of the ECO's own nets just over
+the slew limit (section Targets and results).
 
 **Hand-off.** `make handoff` wrote the views of both revisions from C5's
 databases (Revision B's rebuilt one) and read every one back
 (`runs/handoff_readback.rst`, section H3); `doc/integration.rst` gives
 their figures.
+
+**Release 1.0** is commit b3c7d24 (tag `release-1.0`). Its databases,
+views and sign-off runs are run C5's, in the release clone's build folder:
+every stage was built by `make` from files whose content equals that
+commit's (stages up to 3_4 from run C2's identical sources, 4_cts to 5_2 at
+a127499, 5_4 and after at aa30e5b; the flow files did not change after
+them). The base sign-off of that `make signoff` was stopped, because the
+pending list still held run F6's antenna rows, and run again with the list
+of 8e232d4; Revision B was rebuilt with the ECO fix of b3c7d24 and signed
+off after it. No rebuild from an empty build folder at that commit has
+been run (about 11 hours here). Neither revision is signed off, so
+`signoff run --release` was not run. Commits after b3c7d24 change only
+records, the pending rows' wording and the bench (run `answer`, commit
+7b395cf, which `design.json` lists, so the next build resynthesizes from
+the same RTL).
 
 The design is one level: every unit is flattened into `btk`, and no unit is
 hardened as a partition of its own, so flat timing across a hierarchy of
@@ -153,7 +186,8 @@ lock,design,bench,coverage,mutants`, the SRAM select check in RTL with its faili
 placement and scan stitching with the constraint, grid and floorplan checks
 (`make ci-place`), `signoff run --early` on a legalized copy of that
 placement, and the scan shift and four-state reset runs on its netlist, each
-with its failing case (`make ci-gate`).
+with its failing case (`make ci-gate`). `.ci/run` on a clean clone with an
+empty HOME passed in 885 s at commit 99668f9 (4 cores, beside other runs).
 
 The whole flow and the sign-off are separate targets:
 

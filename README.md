@@ -104,7 +104,7 @@ and the global router's detours and led to routes with `-resistance_aware`
 and leaf buffers of the flow's own; runs C2 to C4 were release runs
 overtaken by those fixes. Run C5 is the closing run of this revision.
 
-**Open** (each in `signoff/pending` with its figure and cause):
+**Open** (the sign-off misses are also in `signoff/pending`):
 
 - Slew: 76 pins over 0.5 ns at ss and 17 at tt (none at ff), worst
   0.938 ns, on 19 nets (run C5's record, section 2): four clock tree
@@ -112,8 +112,9 @@ overtaken by those fixes. Run C5 is the closing run of this revision.
   worst, `clknet_3_7_0_clk_trk_central_tap_net`, drives 15 leaf buffers
   over 0.48 pF), five repeaters into the calibration table's write inputs,
   which face the die's south edge so that each net runs about 600 um round
-  the macro, small gates whose nets were under the stage's 0.45 ns trigger
-  when it listed its candidates, and the lane read address bit 7.
+  the macro, small gates whose loads the stage itself upsized (it does not
+  judge the nets into resized cells again), and the lane read address
+  bit 7.
 - Capacitance: one lane 2 SRAM output (`dout0[29]`, 31.38 fF at ss for
   27.56) that grew when the stage rerouted its neighbours.
 - Own register skew limit (300 ps): 0.902 ns at ss, 0.323 ns at ff.

@@ -15,7 +15,7 @@ export ECO_DIR BASE_DB REVB_DIR
 # Stages
 # =============================================================================
 
-REVB_SOURCES := $(ECO_DIR)/revb_setup.tcl $(FLOW_DIR)/load.tcl $(FLOW_DIR)/config.mk $(FLOW_DIR)/back_end.mk \
+REVB_SOURCES := $(ECO_DIR)/revb_setup.tcl $(FLOW_DIR)/antenna_names.tcl $(FLOW_DIR)/load.tcl $(FLOW_DIR)/config.mk $(FLOW_DIR)/back_end.mk \
                 $(BTK_ROOT)/constraints/btk_revb_func.sdc
 
 # $(call revb_stage,OUTPUT,INPUT,SCRIPT): one OpenROAD session writing one database

@@ -23,42 +23,13 @@ proc command_antennas {} {
   return $violations
 }
 
-# repair_antennas numbers its new diodes upwards from the first free ANTENNA_
-# name and does not look again, so a gap in the numbering (the base's
-# electrical stage leaves about a thousand, and this ECO removes the diodes of
-# the command chains) makes it create a taken name and crash. Run C5's first
-# Revision B closed the gaps by renaming base diodes: 619 of the 632 diodes
-# that the comparison with the base counted as removed stood, under a new
-# name, where an added one stands, and the cap was exceeded (1,440 cells).
-# Renaming them only while repair_antennas ran left the detailed router
-# without access points for them (DRT-1231). Each gap is now held by an
-# unplaced, unconnected placeholder while repair_antennas runs, so its
-# diodes take names above the highest, and the placeholders are then
-# destroyed: no existing cell changes its name.
-proc repair_antennas_above_base {} {
-  set block [ord::get_db_block]
-  set master [[ord::get_db] findMaster sky130_fd_sc_hd__diode_2]
-  set highest 0
-  foreach inst [$block getInsts] {
-    if {[regexp {^ANTENNA_([0-9]+)$} [$inst getName] -> number]} {
-      set highest [expr {max($highest, $number)}]
-    }
-  }
-  set placeholders {}
-  for {set number 1} {$number <= $highest} {incr number} {
-    if {[$block findInst ANTENNA_$number] eq "NULL"} {
-      lappend placeholders [odb::dbInst_create $block $master ANTENNA_$number]
-    }
-  }
-  repair_antennas
-  foreach inst $placeholders {
-    odb::dbInst_destroy $inst
-  }
-  puts "Antenna repair: [llength $placeholders] gaps held below ANTENNA_$highest"
-}
+# repair_antennas keeps every existing diode's name (flow/antenna_names.tcl):
+# the base's electrical stage leaves gaps in the numbering, and this ECO
+# removes the diodes of the command chains
+source $::env(FLOW_DIR)/antenna_names.tcl
 
 for {set round 0} {$round < 3 && [command_antennas]} {incr round} {
-  repair_antennas_above_base
+  repair_antennas
   global_connect
   detailed_route {*}$route_options
 }

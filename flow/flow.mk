@@ -52,7 +52,16 @@ $(VIEWS_DIR)/.done: $(call sig,$(FLOW_DIR)/macro_views.py)
 
 synth: $(STAGE_DIR)/1_synth.v
 
-$(STAGE_DIR)/1_synth.v: $(VIEWS_DIR)/.done $(call sig,$(FLOW_DIR)/config.mk $(BTK_ROOT)/design.json \
+# Synthesis reads only the source list of design.json (flow/config.mk), so its
+# signature covers that list and not the bench runs beside it
+SYNTH_FILES_SIG := $(SIG_DIR)/design.json.files.sha
+$(SYNTH_FILES_SIG): $(BTK_ROOT)/design.json force
+	@mkdir -p $(dir $@)
+	@python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $< \
+	  | sha256sum | cut -d' ' -f1 > $@.new; \
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(STAGE_DIR)/1_synth.v: $(VIEWS_DIR)/.done $(SYNTH_FILES_SIG) $(call sig,$(FLOW_DIR)/config.mk \
                         $(wildcard $(BTK_ROOT)/rtl/*.sv) $(BTK_ROOT)/constraints/btk_func.sdc)
 	mkdir -p $(STAGE_DIR)
 	$(ORFS) clean_synth
@@ -115,21 +124,44 @@ $(eval $(call stage,5_3_eco,5_2_route.odb,post_route))
 # (runs/f7_electrical_repair.rst). Stage 5_3_eco, the repair on the placement
 # estimate, is off the path (make eco).
 $(eval $(call stage,5_4_electrical,5_2_route.odb,electrical_repair))
-$(eval $(call stage,6_final,5_4_electrical.odb,finish))
+$(eval $(call stage,6_final,5_5_electrical.odb,finish))
+
+# Stage 5_5_electrical is a second round of the same script on 5_4's
+# database, with the clock tree's slow nets split and the diode names held
+# (flow/electrical_second.tcl). The script reads 5_2_route.odb and writes
+# 5_4_electrical*.odb under STAGE_DIR, so it runs in a folder of its own
+# whose 5_2_route.odb is a link to 5_4's database.
+ELECTRICAL_SECOND_DIR := $(STAGE_DIR)/5_5
+$(STAGE_DIR)/5_5_electrical.odb: $(STAGE_DIR)/5_4_electrical.odb \
+  $(call sig,$(FLOW_DIR)/electrical_second.tcl $(FLOW_DIR)/antenna_names.tcl $(FLOW_DIR)/electrical_repair.tcl \
+             $(FLOW_DIR)/load.tcl $(FLOW_DIR)/config.mk $(BTK_ROOT)/constraints/btk_func.sdc)
+	@rm -rf $(ELECTRICAL_SECOND_DIR)
+	@mkdir -p $(ELECTRICAL_SECOND_DIR)/logs $(ELECTRICAL_SECOND_DIR)/reports $(STAGE_DIR)/logs
+	ln -s ../5_4_electrical.odb $(ELECTRICAL_SECOND_DIR)/5_2_route.odb
+	@start=$$(date +%s); \
+	set -o pipefail; STAGE_DIR=$(ELECTRICAL_SECOND_DIR) $(OPENROAD) $(FLOW_DIR)/electrical_second.tcl 2>&1 \
+	  | tee $(STAGE_DIR)/logs/5_5_electrical.log > /dev/null || { tail -20 $(STAGE_DIR)/logs/5_5_electrical.log; exit 1; }; \
+	echo "5_5_electrical: $$(( $$(date +%s) - start )) s" | tee -a $(STAGE_DIR)/logs/times.txt
+	for corner in slow fast; do \
+	  cp $(ELECTRICAL_SECOND_DIR)/5_4_electrical_$$corner.spef $(STAGE_DIR)/5_5_electrical_$$corner.spef; \
+	done
+	cp $(ELECTRICAL_SECOND_DIR)/5_4_electrical.odb $@
 
 $(STAGE_DIR)/4_cts.odb $(STAGE_DIR)/5_0_antennas.odb $(STAGE_DIR)/5_0_balance.odb $(STAGE_DIR)/5_1_grt.odb $(STAGE_DIR)/5_2_route.odb $(STAGE_DIR)/5_3_eco.odb \
-  $(STAGE_DIR)/5_4_electrical.odb $(STAGE_DIR)/6_final.odb: $(call sig,$(BACK_END))
+  $(STAGE_DIR)/5_4_electrical.odb $(STAGE_DIR)/5_5_electrical.odb $(STAGE_DIR)/6_final.odb: $(call sig,$(BACK_END))
 
 # The repair stages on the routes share flow/route_eco.tcl and extract in
 # sessions of flow/extract.tcl
-$(STAGE_DIR)/5_3_eco.odb $(STAGE_DIR)/5_4_electrical.odb: $(call sig,$(FLOW_DIR)/extract.tcl $(FLOW_DIR)/route_eco.tcl)
+$(STAGE_DIR)/5_3_eco.odb $(STAGE_DIR)/5_4_electrical.odb $(STAGE_DIR)/5_5_electrical.odb: \
+  $(call sig,$(FLOW_DIR)/extract.tcl $(FLOW_DIR)/route_eco.tcl)
 
-.PHONY: cts grt route eco electrical final gds
+.PHONY: cts grt route eco electrical electrical-second final gds
 cts: $(STAGE_DIR)/4_cts.odb
 grt: $(STAGE_DIR)/5_1_grt.odb
 route: $(STAGE_DIR)/5_2_route.odb
 eco: $(STAGE_DIR)/5_3_eco.odb
 electrical: $(STAGE_DIR)/5_4_electrical.odb
+electrical-second: $(STAGE_DIR)/5_5_electrical.odb
 final: $(STAGE_DIR)/6_final.odb
 gds: $(STAGE_DIR)/6_final.gds
 

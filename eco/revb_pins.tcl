@@ -178,12 +178,9 @@ foreach inst $diodes {
   odb::dbInst_destroy $inst
 }
 
-# repair_antennas numbers its diodes upwards from the first free ANTENNA_
-# name and does not look again, so a gap in the numbering makes it create a
-# taken name and crash. The base's electrical stage leaves about a thousand
-# such gaps (the diodes that it takes out), so renaming diodes to close them
-# would rename base cells; the route stage sets the base's diodes aside under
-# other names while repair_antennas runs instead (eco/revb_route.tcl).
+# Taking the diodes out leaves gaps in the ANTENNA_ numbering, as the base's
+# electrical stages do: the route stage's antenna repair holds them
+# (flow/antenna_names.tcl), so no base diode is renamed.
 
 # Port buffers onto the first buffers' nets, repeaters out
 foreach port_buffer $port_buffers first_buffer $first_buffers {
@@ -236,10 +233,15 @@ foreach inst [concat $port_buffers $first_buffers] {
   }
 }
 
+# No command net runs over 500 um: on run C5's Revision B each phase net ran
+# from a buf_16 about 950 um (half-perimeter) through the south row's
+# channel to its port buffer, which repair on the placement estimate let
+# pass, and cmd_phase[2], routed and with the eight diodes of the route
+# stage's antenna rounds, reached 0.509 ns at sign-off (limit 0.5 ns).
 estimate_parasitics -placement
 puts "Before repair"
 report_commands
-repair_design -verbose
+repair_design -max_wire_length 500 -verbose
 puts "After repair"
 report_commands
 

@@ -124,44 +124,53 @@ $(eval $(call stage,5_3_eco,5_2_route.odb,post_route))
 # (runs/f7_electrical_repair.rst). Stage 5_3_eco, the repair on the placement
 # estimate, is off the path (make eco).
 $(eval $(call stage,5_4_electrical,5_2_route.odb,electrical_repair))
-$(eval $(call stage,6_final,5_5_electrical.odb,finish))
+$(eval $(call stage,6_final,5_6_electrical.odb,finish))
 
-# Stage 5_5_electrical is a second round of the same script on 5_4's
-# database, with the clock tree's slow nets split and the diode names held
-# (flow/electrical_second.tcl). The script reads 5_2_route.odb and writes
-# 5_4_electrical*.odb under STAGE_DIR, so it runs in a folder of its own
-# whose 5_2_route.odb is a link to 5_4's database.
-ELECTRICAL_SECOND_DIR := $(STAGE_DIR)/5_5
-$(STAGE_DIR)/5_5_electrical.odb: $(STAGE_DIR)/5_4_electrical.odb \
-  $(call sig,$(FLOW_DIR)/electrical_second.tcl $(FLOW_DIR)/antenna_names.tcl $(FLOW_DIR)/electrical_repair.tcl \
-             $(FLOW_DIR)/load.tcl $(FLOW_DIR)/config.mk $(BTK_ROOT)/constraints/btk_func.sdc)
-	@rm -rf $(ELECTRICAL_SECOND_DIR)
-	@mkdir -p $(ELECTRICAL_SECOND_DIR)/logs $(ELECTRICAL_SECOND_DIR)/reports $(STAGE_DIR)/logs
-	ln -s ../5_4_electrical.odb $(ELECTRICAL_SECOND_DIR)/5_2_route.odb
-	@start=$$(date +%s); \
-	set -o pipefail; STAGE_DIR=$(ELECTRICAL_SECOND_DIR) $(OPENROAD) $(FLOW_DIR)/electrical_second.tcl 2>&1 \
-	  | tee $(STAGE_DIR)/logs/5_5_electrical.log > /dev/null || { tail -20 $(STAGE_DIR)/logs/5_5_electrical.log; exit 1; }; \
-	echo "5_5_electrical: $$(( $$(date +%s) - start )) s" | tee -a $(STAGE_DIR)/logs/times.txt
+# Stages 5_5_electrical and 5_6_electrical are further rounds of the same
+# script, each on the database of the round before, with the clock tree's
+# slow nets split and the diode names held (flow/electrical_second.tcl,
+# flow/electrical_third.tcl). The script reads 5_2_route.odb and writes
+# 5_4_electrical*.odb under STAGE_DIR, so each runs in a folder of its own
+# (build/btk/5_5, build/btk/5_6) whose 5_2_route.odb is a link to the
+# input, and its database and extractions are copied out under its name.
+# $(call electrical_round,OUTPUT,INPUT,SCRIPT)
+define electrical_round
+$(STAGE_DIR)/$(1).odb: $(STAGE_DIR)/$(2).odb \
+  $(call sig,$(FLOW_DIR)/$(3).tcl $(FLOW_DIR)/electrical_second.tcl $(FLOW_DIR)/antenna_names.tcl \
+             $(FLOW_DIR)/electrical_repair.tcl $(FLOW_DIR)/load.tcl $(FLOW_DIR)/config.mk \
+             $(BTK_ROOT)/constraints/btk_func.sdc)
+	@rm -rf $(STAGE_DIR)/$(subst _electrical,,$(1))
+	@mkdir -p $(STAGE_DIR)/$(subst _electrical,,$(1))/logs $(STAGE_DIR)/$(subst _electrical,,$(1))/reports $(STAGE_DIR)/logs
+	ln -s ../$(2).odb $(STAGE_DIR)/$(subst _electrical,,$(1))/5_2_route.odb
+	@start=$$$$(date +%s); \
+	set -o pipefail; STAGE_DIR=$(STAGE_DIR)/$(subst _electrical,,$(1)) $(OPENROAD) $(FLOW_DIR)/$(3).tcl 2>&1 \
+	  | tee $(STAGE_DIR)/logs/$(1).log > /dev/null || { tail -20 $(STAGE_DIR)/logs/$(1).log; exit 1; }; \
+	echo "$(1): $$$$(( $$$$(date +%s) - start )) s" | tee -a $(STAGE_DIR)/logs/times.txt
 	for corner in slow fast; do \
-	  cp $(ELECTRICAL_SECOND_DIR)/5_4_electrical_$$corner.spef $(STAGE_DIR)/5_5_electrical_$$corner.spef; \
+	  cp $(STAGE_DIR)/$(subst _electrical,,$(1))/5_4_electrical_$$$$corner.spef $(STAGE_DIR)/$(1)_$$$$corner.spef; \
 	done
-	cp $(ELECTRICAL_SECOND_DIR)/5_4_electrical.odb $@
+	cp $(STAGE_DIR)/$(subst _electrical,,$(1))/5_4_electrical.odb $$@
+endef
+$(eval $(call electrical_round,5_5_electrical,5_4_electrical,electrical_second))
+$(eval $(call electrical_round,5_6_electrical,5_5_electrical,electrical_third))
 
 $(STAGE_DIR)/4_cts.odb $(STAGE_DIR)/5_0_antennas.odb $(STAGE_DIR)/5_0_balance.odb $(STAGE_DIR)/5_1_grt.odb $(STAGE_DIR)/5_2_route.odb $(STAGE_DIR)/5_3_eco.odb \
-  $(STAGE_DIR)/5_4_electrical.odb $(STAGE_DIR)/5_5_electrical.odb $(STAGE_DIR)/6_final.odb: $(call sig,$(BACK_END))
+  $(STAGE_DIR)/5_4_electrical.odb $(STAGE_DIR)/5_5_electrical.odb $(STAGE_DIR)/5_6_electrical.odb \
+  $(STAGE_DIR)/6_final.odb: $(call sig,$(BACK_END))
 
 # The repair stages on the routes share flow/route_eco.tcl and extract in
 # sessions of flow/extract.tcl
-$(STAGE_DIR)/5_3_eco.odb $(STAGE_DIR)/5_4_electrical.odb $(STAGE_DIR)/5_5_electrical.odb: \
+$(STAGE_DIR)/5_3_eco.odb $(STAGE_DIR)/5_4_electrical.odb $(STAGE_DIR)/5_5_electrical.odb $(STAGE_DIR)/5_6_electrical.odb: \
   $(call sig,$(FLOW_DIR)/extract.tcl $(FLOW_DIR)/route_eco.tcl)
 
-.PHONY: cts grt route eco electrical electrical-second final gds
+.PHONY: cts grt route eco electrical electrical-second electrical-third final gds
 cts: $(STAGE_DIR)/4_cts.odb
 grt: $(STAGE_DIR)/5_1_grt.odb
 route: $(STAGE_DIR)/5_2_route.odb
 eco: $(STAGE_DIR)/5_3_eco.odb
 electrical: $(STAGE_DIR)/5_4_electrical.odb
 electrical-second: $(STAGE_DIR)/5_5_electrical.odb
+electrical-third: $(STAGE_DIR)/5_6_electrical.odb
 final: $(STAGE_DIR)/6_final.odb
 gds: $(STAGE_DIR)/6_final.gds
 

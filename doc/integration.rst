@@ -15,10 +15,12 @@ the south. Two revisions are delivered. The base revision sends the phase comman
 Revision B moves them to the middle third of the south edge and widens two port budgets, and is
 otherwise the same routed design (interface specification, section 2).
 
-Figures in these notes come from the routed database of run C5 (release 1.0) and from the hand-off
-views that ``make handoff`` wrote from it and from Revision B's database built on it, unless another
-run is named. Run C5 is not signed off: slew and one SRAM output's capacitance are open (the block's
-README lists them), so these views are those of the best routed database, not of a signed-off one.
+Figures in these notes come from the routed database of run C6 (run C5's, release 1.0, with a
+second electrical round) and from the hand-off views that ``make handoff-base`` and ``make
+handoff-revb`` wrote from it and from Revision B's database built on it, unless another run is named.
+Run C6 is not signed off: slew on 18 pins at the slow corner and two SRAM outputs' capacitance are open
+(the block's README lists them), so these views are those of the best routed database, not of a
+signed-off one.
 
 2 Hand-off Views
 ================
@@ -67,7 +69,7 @@ that corner. The header of each file gives the arrivals that it uses.
 Pins are 1 um deep at the die edge. North and south pins are met2 (0.28 um wide, 2.76 um pitch), east
 and west pins are met3 (0.30 um wide, 2.72 um pitch). The table below gives each group's edge and span
 in run F1. A span on the north or south edge is the x range of the pin centres, and on the east or west
-edge the y range, both from the block's origin, read from each revision's abstract of run C5.
+edge the y range, both from the block's origin, read from each revision's abstract of run C5 (the pins did not move in C6).
 
 .. table:: Pins by edge
 
@@ -102,31 +104,32 @@ views as pins without arcs.
 data with the block against the block's mean register arrival, since every port budget is counted from
 it.
 
-The table below gives, for run C5, the mean register arrival from an ideal edge at the clock pin, the
+The table below gives, for run C6, the mean register arrival from an ideal edge at the clock pin, the
 shortest and longest register arrival that the timing views carry (``min_clock_tree_path`` and
 ``max_clock_tree_path``, rising edge), and the mean that the hand-off SDC uses. Macros are left out of
 both means, which lie midway between early and late arrival with the 5% derates. The SDC mean also
 contains the delay of the SDC's ``sky130_fd_sc_hd__clkbuf_8`` driver into the clock pin.
 
-.. table:: Clock insertion delay, run C5, base revision
+.. table:: Clock insertion delay, run C6, base revision
 
    =======  ======  ========================  ===============  ===============  ========
    Clock    Corner  Mean from the pin (ns)    Shortest (ns)    Longest (ns)     SDC (ns)
    =======  ======  ========================  ===============  ===============  ========
-   clk_trk  ss      4.089                     3.665            4.567            4.144
-   clk_trk  tt      2.269                     2.065            2.574            2.298
-   clk_trk  ff      1.488                     1.360            1.684            1.507
+   clk_trk  ss      4.035                     3.541            4.408            4.090
+   clk_trk  tt      2.241                     1.993            2.493            2.269
+   clk_trk  ff      1.471                     1.317            1.630            1.490
    clk_cfg  ss      0.754                     0.740            0.766            0.889
    clk_cfg  tt      0.436                     0.427            0.445            0.510
    clk_cfg  ff      0.299                     0.292            0.305            0.347
    =======  ======  ========================  ===============  ===============  ========
 
-Revision B's tree is frozen, and its views give the same figures within 2 ps (clk_trk at ss: 4.088,
-3.665 and 4.569 ns, SDC 4.143 ns). The specification (section 9.3) expects 4.1 ns at ss and
-1.5 ns at ff within 15%, which the block's own check holds on the flow's extraction (4.143 and
-1.507 ns). The clk_trk registers spread over 0.90 ns at ss by the block's own check: the sample
-capture and lane 0 registers are the earliest, and a register-file leaf under an overloaded
-central-tap net the latest. Setup and hold inside the block pass with this spread; the top sees it only through the
+Run C6's second electrical round split nine clock tree nets whose slew was near or over the limit,
+which took the clk_trk means about 50 ps below C5's (4.089, 3.665 and 4.567 ns at ss, SDC 4.144 ns).
+Revision B's tree is frozen, and its views give the same figures within 2 ps (clk_trk at ss: mean
+4.034 ns, SDC 4.089 ns). The specification (section 9.3) expects 4.1 ns at ss and 1.5 ns at ff
+within 15%, which the block's own check holds on the flow's extraction (4.090 and 1.490 ns). The
+clk_trk registers spread over 0.87 ns at ss by the block's own check: the sample capture and lane 0
+registers are the earliest. Setup and hold inside the block pass with this spread; the top sees it only through the
 shortest and longest arrivals above.
 
 5 Port Budgets
@@ -175,15 +178,15 @@ cannot hold it, so the views turn it into a setup check against the clock, which
 up to 4.3 ns more slack at ss than the block's bound (run F1). The top must therefore bound
 the path from its reset source to each reset pin itself. Inside the block the pin to first stage path
 took 1.00 ns for ``rst_trk_n`` and 0.67 ns for ``rst_cfg_n`` at ss in F1, without derates; this was
-not measured again on F6 or C5.
+not measured again on F6, C5 or C6.
 
 7 Power
 =======
 
 The block has one supply, VDD and VSS, joined only through the met5 straps of section 3.2. The
 sign-off static drop took each strap as fed at both ends, 1 um inside the west and east edges, and each
-SRAM at 6 mW. With those feeds the worst drop was 0.55% (9.87 mV, beside the lane 1 and lane 2
-banks) in run C5, against the
+SRAM at 6 mW. With those feeds the worst drop was 0.55% (9.91 mV, beside the lane 1
+bank) in run C6, against the
 specification's 3% per rail. The top must therefore join every strap at both the west and the east edge,
 or run its own met5 straps across the block on the same pitch and offset, which the abstract allows.
 The top's own drop up to those points adds to the block's, so the two must share the 3%.
@@ -199,20 +202,20 @@ west and 10.88 um (four rows) north and south between its core and its edge, whi
 9 Read-back
 ===========
 
-Every view of both revisions was read back once from the C5 databases by ``make handoff``, as given
+Every view of both revisions was read back once from the C6 databases by ``make handoff-base`` and ``make handoff-revb``, as given
 below. The record of the run is kept with the runs.
 
 .. table:: Read-back checks
 
    ===========  ===========================================================  ==========================
-   View         Check                                                        Result, run C5
+   View         Check                                                        Result, run C6
    ===========  ===========================================================  ==========================
    LEF          placed in a test top: class, size, every pin and its shape   pass
                 against the database, edges, obstructions, supply straps
    GDS          top cell, outline, every pin label inside its LEF pin, pin   pass
                 shapes, met5 only inside the supply straps
    SPEF         every driver with a load annotated, each corner              pass
-   SDC          port slack on the hand-off netlist and SPEF against the      within 0.6 ps
+   SDC          port slack on the hand-off netlist and SPEF against the      within 3.8 ps
                 mode SDC on the database, without derates, both modes
    Liberty      port slack of the view in the test top against the netlist   within 0.4 ps, reset pins
                 and SPEF, without derates or drivers                         left out
@@ -220,17 +223,17 @@ below. The record of the run is kept with the runs.
    ===========  ===========================================================  ==========================
 
 With the 5% derates applied, the hand-off SDC and the mode SDC differed by up to 262 ps at ss in run F1
-(not measured again on F6 or C5), because
+(not measured again on F6, C5 or C6), because
 the mode SDC measures from the arrival of one register, which the derates move.
 
 10 Scan and Test
 ================
 
-Scan replaces every flop (5,359 in C5). The table below gives the chains. Shift runs both clocks at
+Scan replaces every flop (5,359 in C6). The table below gives the chains. Shift runs both clocks at
 25 MHz with ``scan_en`` and ``test_mode`` at 1 and both resets held at 1. ``scan_en`` and ``test_mode``
 must be 0 in function, and the timing views assume so.
 
-.. table:: Scan chains, run C5
+.. table:: Scan chains, run C6
 
    ======  =================================  =======  ==========
    Chain   Pins                               Clock    Flops
@@ -248,7 +251,7 @@ test the host must reset both domains and write all 256 calibration words again 
 =======================
 
 The SRAMs have only a typical view, which the block times at every corner with an extra 10% derate.
-The internal setup and hold figures of the block, the power (102.3 mW in C5, 53.9 mW of it in the SRAMs)
+The internal setup and hold figures of the block, the power (102.5 mW in C6, 53.9 mW of it in the SRAMs)
 and the SRAMs' share of the static drop rest on it and are estimates. The port arcs of the timing views
 and the insertion delays of section 4 run through no SRAM, since every input is captured in a flop at its
 pin and every output comes straight from a flop. The means leave the SRAM clock pins out.

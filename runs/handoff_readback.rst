@@ -247,3 +247,38 @@ on the sample ports whose budget was changed, three Liberty differences (``cmd_v
 ``smp_valid`` moved), and the LEF and GDS faults (a pin moved to the north edge, the met2
 obstruction taken out, a met5 box, a label taken out and one moved, a met5 shape outside the
 straps).
+
+H4: hand-off views of C6, both revisions
+========================================
+
+``make handoff-base`` and ``make handoff-revb`` in run C6's clone wrote and read back the views of
+C6's final database (second electrical round) and of Revision B rebuilt on it (commit 0a5f65e, the
+ECO of 8ba9e2e), one thread a session and three sessions at a time, beside the sign-off runs (9 and
+6 minutes). Every check of both revisions passed (no FAIL line in either ``check/readback.txt``).
+
+.. list-table:: Read-back of run C6, worst difference from the block
+   :header-rows: 1
+
+   * - View
+     - Base revision
+     - Revision B
+   * - LEF in a test top (size, 224 pins, edges, obstructions li1 to met4, met5 open, 44 VDD and 45 VSS straps)
+     - pass, 222 signal pins, 0 off their edge
+     - pass, 222 signal pins, 0 off their edge
+   * - GDS (top cell, outline, 224 labels inside their pins, 8,204 met5 shapes inside the straps)
+     - pass
+     - pass
+   * - SDC, both modes, port slack without derates, 5 ps
+     - 2.8 ps at ss, 0.4 ps at tt, 0.3 ps at ff
+     - 3.8 ps at ss, 0.3 ps at tt, 0.1 ps at ff
+   * - Liberty in the test top, port slack, 5 ps, reset pins left out
+     - 0.4 ps at ss, 0.3 ps at tt, 0.3 ps at ff
+     - 0.4 ps at ss, 0.3 ps at tt, 0.2 ps at ff
+
+The SDC differences at ss grew from C5's 0.6 ps to 2.8 and 3.8 ps (``scan_in[3]`` and the command
+ports), within the 5 ps tolerance; the cause was not traced. The hand-off SDC's mean clk_trk
+arrival, with the SDC's clock driver, is 4.090 ns at ss, 2.269 ns at tt and 1.490 ns at ff on the base
+revision and 4.089, 2.269 and 1.490 ns on Revision B; ``doc/integration.rst``, section 4, gives the
+rest. ``make handoff-check-bad`` on C6's base views saw each broken view fail as in section H3: 196
+SDC differences, three Liberty differences, four LEF and three GDS faults, and three unannotated
+drivers of the SPEF (``build/handoff_check_bad_c6.log``, exit 0).

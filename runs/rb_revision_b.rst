@@ -322,3 +322,50 @@ ns on ``cmd_*`` and ``smp_ready``, 5.4 ns on the sample inputs); ``make eco-comp
 ``make revb-sdc-check-bad`` failed at exactly the faults of their cases; ``runs/revb_pins.png`` is
 redrawn from this database, and its hand-off views were read back (``runs/handoff_readback.rst``,
 section H3).
+
+8. Run on C6
+============
+
+Revision B was rebuilt from run C6's final database (the base after a second electrical round,
+``runs/c6_second_round.rst``) at commit 0a5f65e, with the pin stage of 8ba9e2e: ``repair_design``
+now keeps every command net within 500 um of wire. On C5 each phase net ran from a ``buf_16`` about
+950 um (half-perimeter) through the channel to its port buffer, which the repair on the placement
+estimate let pass, and ``cmd_phase[2]``, with eight diodes of the route stage's antenna rounds,
+reached 0.509 ns at sign-off. On C6's base the repair found 12 slew violations and 22 long wires and
+inserted 34 buffers in 22 nets (12 on C5). The route stage (1,843 s) repaired antennas in two rounds
+(8 nets and 18 diodes, then 1 and 1), each holding 1,374 gaps in the numbering
+(``flow/antenna_names.tcl``); no antenna violation is left on a command net.
+
+.. code-block:: text
+
+   Class          added   removed   resized     moved     total
+   clock              0         0         0         0         0
+   flop               0         0         0         0         0
+   other             53       101        12        25       191
+   Disturbed standard cells 191, cap 1000 (physical-only cells not counted)
+   Pins changed 22: 22 allowed, 0 others
+   ECO compare: PASS
+
+The final stage's own report at the slow corner gives the command ports +2.35 ns of setup slack
+(``cmd_phase[0]``; +2.65 ns on C5, before the extra repeaters) and +0.52 ns of hold slack
+(``cmd_valid``). The frozen check's exceptions are 143 of the 155 candidates. ``make
+revb-sdc-check`` passed; ``make eco-compare-bad`` and ``make revb-sdc-check-bad`` failed at exactly
+the faults of their cases (``build/revb_checks_c6.log``).
+
+``signoff run signoff/btk_revb.toml --record -j 4`` (``runs/signoff/c6_revb_signoff.txt``, 3,065 s):
+
+.. code-block:: text
+
+   OPEN  electrical   13 of 19 items passed, 416 s
+   PASS  slack        36 of 36 items passed, 423 s
+   PASS  frozen       8 of 8 items passed, 623 s
+   PASS  lvs          11 of 11 items passed, 1797 s
+   PASS  drc          3 of 3 items passed, 3050 s
+   PASS  goals        5 of 5 items passed, 0 s
+   SIGNOFF OPEN btk_revb (not signed off): 29 passed; open: electrical; not applicable: rebuilt, levels, faults, record
+
+The electrical misses are exactly the base's (18 slow pins, worst 0.571 ns; the same two lane 2 SRAM
+outputs): no command net is over a limit now. Setup is +0.076 ns at ss (the base's engine 0 path, at
++0.082 ns on the base), hold +0.049 ns at ff, eco_cells 166 as the frozen check counts them. The
+hand-off views of this Revision B were read back (``runs/handoff_readback.rst``, section H4), and
+``runs/revb_pins.png`` is redrawn from it.

@@ -2,33 +2,33 @@ name,figure,value
 btk,bench_latency_cycles,26
 btk,bench_set_cycles,73
 btk,bench_update_cycles,1050
-btk,cell_area_um2,637984
+btk,cell_area_um2,639535
 btk,core_area_um2,4.38634e+06
 btk,die_area_um2,4.49014e+06
 btk,excepted_endpoints,868
 btk,exceptions,15
-btk,hold_slack_ns,0.048193
+btk,hold_slack_ns,0.049028
 btk,max_delays_ns,12
 btk,period_ns,12
-btk,power_mw,102.277
-btk,setup_slack_ns,0.084112
+btk,power_mw,102.533
+btk,setup_slack_ns,0.082434
 btk,synth_cells,70425
 btk,timed_endpoints,22222
-btk,wire_length_um,3.52918e+06
+btk,wire_length_um,3.5401e+06
 btk_revb,bench_latency_cycles,26
 btk_revb,bench_set_cycles,73
 btk_revb,bench_update_cycles,1050
-btk_revb,cell_area_um2,637074
+btk_revb,cell_area_um2,639067
 btk_revb,core_area_um2,4.38634e+06
 btk_revb,die_area_um2,4.49014e+06
-btk_revb,eco_cells,144
+btk_revb,eco_cells,166
 btk_revb,excepted_endpoints,868
 btk_revb,exceptions,15
-btk_revb,hold_slack_ns,0.048207
+btk_revb,hold_slack_ns,0.049148
 btk_revb,max_delays_ns,12
 btk_revb,period_ns,12
-btk_revb,power_mw,102.235
-btk_revb,setup_slack_ns,0.084205
+btk_revb,power_mw,102.499
+btk_revb,setup_slack_ns,0.075561
 btk_revb,synth_cells,70425
 btk_revb,timed_endpoints,22222
-btk_revb,wire_length_um,3.51471e+06
+btk_revb,wire_length_um,3.52676e+06

@@ -100,9 +100,9 @@ Capacitance: two lane 2 SRAM outputs (``dout0[9]``, ``dout0[12]``) that were
 within the limit when the round listed its candidates and grew over it
 when neighbouring nets were rerouted, as ``dout0[29]`` did in C5.
 
-Each of these is of a kind that a round repairs. The rounds cut the slow
-pins about fourfold each (298, 76, 18). A third round is stage 5_6 of
-commit 22a9818 (section 6).
+The rounds cut the slow pins about fourfold each (298, 76, 18). A third
+round is stage 5_6 of commit 22a9818 (section 6), which shows that one of
+these eight nets is of a kind that the round's rules leave.
 
 3. Finishing and own checks
 ===========================

@@ -117,8 +117,11 @@ names held so that a round can follow a round) and took it to 18.
   repeater into a lane 1 SRAM input and one of its buffer splits, whose
   routed wires came out longer than placed, a `nor2_1` in engine 1, the
   lane 0 address bit 7, a lane 0 clock net that the round split and one of
-  its clock buffer copies. Each is of a kind that a round repairs; the
-  rounds so far cut the slow pins about fourfold each (298, 76, 18).
+  its clock buffer copies. The rounds so far cut the slow pins about
+  fourfold each (298, 76, 18), but the worst net, the extractor's
+  `transport_data_1[25]`, is of a kind that the round leaves: its flop is
+  already at its largest drive and slow at its own pin, and its loads are
+  too near for a repeater (run C7's log, C6 record section 6).
 - Capacitance: two lane 2 SRAM outputs (`dout0[12]` and `dout0[9]`,
   33.94 fF at ss for 27.56) that grew over the limit when the second round
   rerouted their neighbours, as `dout0[29]` did in the first.

@@ -72,7 +72,7 @@ signoff-revb: $(REVB_DIR)/revb_final.gds $(REVB_DIR)/revb_frozen.toml
 # =============================================================================
 
 # runs/layout.png, from the routed database before fill, which covers every row
-PICTURE_DB ?= $(STAGE_DIR)/5_6_electrical.odb
+PICTURE_DB ?= $(STAGE_DIR)/5_7_electrical_eco.odb
 picture: $(PICTURE_DB)
 	DB=$< OUT=$(STAGE_DIR)/placement.txt openroad -no_init -no_splash -exit scripts/placement_picture.tcl
 	$(PYTHON) scripts/placement_picture.py $(STAGE_DIR)/placement.txt runs/layout.png 1200

@@ -3,7 +3,7 @@
 # -----------------------------------------------------------------------------
 
 source $::env(FLOW_DIR)/load.tcl
-read_db $::env(STAGE_DIR)/5_6_electrical.odb
+read_db $::env(STAGE_DIR)/5_7_electrical_eco.odb
 source $::env(FLOW_DIR)/constraints.tcl
 
 # Decap first, then plain fill, in every free site

@@ -124,7 +124,11 @@ $(eval $(call stage,5_3_eco,5_2_route.odb,post_route))
 # (runs/f7_electrical_repair.rst). Stage 5_3_eco, the repair on the placement
 # estimate, is off the path (make eco).
 $(eval $(call stage,5_4_electrical,5_2_route.odb,electrical_repair))
-$(eval $(call stage,6_final,5_6_electrical.odb,finish))
+# Stage 5_7_electrical_eco repairs the kinds of miss that the rounds leave
+# or make again (a slow driver at its largest drive, SRAM outputs over
+# capacitance) by ECO on the last round's routes (flow/electrical_eco.tcl)
+$(eval $(call stage,5_7_electrical_eco,5_6_electrical.odb,electrical_eco))
+$(eval $(call stage,6_final,5_7_electrical_eco.odb,finish))
 
 # Stages 5_5_electrical and 5_6_electrical are further rounds of the same
 # script, each on the database of the round before, with the clock tree's
@@ -156,14 +160,15 @@ $(eval $(call electrical_round,5_6_electrical,5_5_electrical,electrical_third))
 
 $(STAGE_DIR)/4_cts.odb $(STAGE_DIR)/5_0_antennas.odb $(STAGE_DIR)/5_0_balance.odb $(STAGE_DIR)/5_1_grt.odb $(STAGE_DIR)/5_2_route.odb $(STAGE_DIR)/5_3_eco.odb \
   $(STAGE_DIR)/5_4_electrical.odb $(STAGE_DIR)/5_5_electrical.odb $(STAGE_DIR)/5_6_electrical.odb \
-  $(STAGE_DIR)/6_final.odb: $(call sig,$(BACK_END))
+  $(STAGE_DIR)/5_7_electrical_eco.odb $(STAGE_DIR)/6_final.odb: $(call sig,$(BACK_END))
 
 # The repair stages on the routes share flow/route_eco.tcl and extract in
 # sessions of flow/extract.tcl
-$(STAGE_DIR)/5_3_eco.odb $(STAGE_DIR)/5_4_electrical.odb $(STAGE_DIR)/5_5_electrical.odb $(STAGE_DIR)/5_6_electrical.odb: \
-  $(call sig,$(FLOW_DIR)/extract.tcl $(FLOW_DIR)/route_eco.tcl)
+$(STAGE_DIR)/5_3_eco.odb $(STAGE_DIR)/5_4_electrical.odb $(STAGE_DIR)/5_5_electrical.odb $(STAGE_DIR)/5_6_electrical.odb \
+  $(STAGE_DIR)/5_7_electrical_eco.odb: $(call sig,$(FLOW_DIR)/extract.tcl $(FLOW_DIR)/route_eco.tcl)
+$(STAGE_DIR)/5_7_electrical_eco.odb: $(call sig,$(FLOW_DIR)/antenna_names.tcl)
 
-.PHONY: cts grt route eco electrical electrical-second electrical-third final gds
+.PHONY: cts grt route eco electrical electrical-second electrical-third electrical-eco final gds
 cts: $(STAGE_DIR)/4_cts.odb
 grt: $(STAGE_DIR)/5_1_grt.odb
 route: $(STAGE_DIR)/5_2_route.odb
@@ -171,6 +176,7 @@ eco: $(STAGE_DIR)/5_3_eco.odb
 electrical: $(STAGE_DIR)/5_4_electrical.odb
 electrical-second: $(STAGE_DIR)/5_5_electrical.odb
 electrical-third: $(STAGE_DIR)/5_6_electrical.odb
+electrical-eco: $(STAGE_DIR)/5_7_electrical_eco.odb
 final: $(STAGE_DIR)/6_final.odb
 gds: $(STAGE_DIR)/6_final.gds
 

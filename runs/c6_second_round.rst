@@ -219,6 +219,27 @@ repeater and a hold buffer), and the round gives a group nearer than
 ``ELECTRICAL_REPEATER_REACH`` (150 um) no repeater. A driver that is
 already at its largest drive and slow at its own pin needs a buffer beside
 it, which the round does not place. So a third round as written can not
-close slew on its own; the buffer beside such a driver is the next change
-to the round's rules, and it changes the script that stages 5_4 to 5_6
-share.
+close slew on its own. A buffer beside such a driver is not among the
+round's rules, and adding it to the script that stages 5_4 to 5_6 share
+would rebuild all three rounds (about eight hours here). It is the first
+rule of a stage after the rounds instead, 5_7_electrical_eco
+(``flow/electrical_eco.tcl``): on the last round's extraction it puts a
+``buf_8`` beside each driver of a slow net that is at its largest drive and
+slow at its own pin, and a buffer at each SRAM output over its capacitance
+limit; every other slow net is listed and left to the rounds. Only the
+changed nets are routed again, with the antenna repair of the rounds.
+
+A dry run of that stage (``ELECTRICAL_ECO_DRY_RUN=1``: edits and
+legalization, no routing) on C6's 5_5 database, 3 threads, 375 s:
+
+.. code-block:: text
+
+   Electrical ECO u_extract/transport_data_1\[25\]                   0.570 ns: buffer beside sky130_fd_sc_hd__sdfxtp_4 (0.569 ns at its pin)
+   Electrical ECO u_engine1/_05828_                                  0.540 ns: left to the rounds (sky130_fd_sc_hd__nor2_1, 0.538 ns at its pin)
+   Electrical ECO u_lane0/port0_address\[7\]                         0.510 ns: buffer beside sky130_fd_sc_hd__nor2_8 (0.510 ns at its pin)
+   Electrical ECO clknet_2_0_0_u_lane0\/lane_clock                   0.510 ns: left (clock net, port or no cell driver)
+   Electrical ECO: 2 driver buffers, 2 SRAM output buffers
+   Dry run: 4 cells new, resized or moved; 8 nets to route again
+
+It has not run in full: whether the buffers' routed nets pass, and what
+the third round leaves for it, are open.

@@ -133,10 +133,12 @@ names held so that a round can follow a round) and took it to 18.
   proof (run C5's record, section 4).
 
 A third electrical stage, 5_6_electrical (the same round on 5_5's
-database), is in the flow at commit 22a9818 and makes the final stage read
-it; it has not run in full (run C7 in the run table, started in a copy of
-C6's build folder). Run C6's figures are those of the flow at 0a5f65e,
-whose final stage reads 5_5.
+database), and after it an ECO stage, 5_7_electrical_eco (a buffer beside
+a slow driver that is at its largest drive, and at each SRAM output over
+capacitance), are in the flow, and the final stage reads 5_7. Neither has
+run in full: 5_6 runs as run C7 in a copy of C6's build folder, and 5_7
+ran only dry on C6's 5_5 database (C6 record, section 6). Run C6's
+figures are those of the flow at 0a5f65e, whose final stage reads 5_5.
 
 **Revision B** (`eco/`, `signoff/btk_revb.toml`, `runs/rb_revision_b.rst`,
 sections 7 and 8) is built from the base's final database. On C5 its first
@@ -198,7 +200,7 @@ The whole flow and the sign-off are separate targets:
 | Target | Result |
 |---|---|
 | `make place` | placed and stitched database, `build/btk/3_place.odb` |
-| `make cts`, `make grt`, `make route`, `make eco`, `make electrical`, `make electrical-second`, `make electrical-third`, `make final` | clock trees and repair, balancing and global routes with repair, detailed routes, post-route repair on the placement estimate (5_3_eco, a study off the path to the final database), slew, SRAM output capacitance and antenna repair chosen on the extraction of the detailed routes (5_4_electrical), a second and a third such round, each on the round before (5_5 and 5_6, clock nets split), fill with the final netlist and SPEF |
+| `make cts`, `make grt`, `make route`, `make eco`, `make electrical`, `make electrical-second`, `make electrical-third`, `make electrical-eco`, `make final` | clock trees and repair, balancing and global routes with repair, detailed routes, post-route repair on the placement estimate (5_3_eco, a study off the path to the final database), slew, SRAM output capacitance and antenna repair chosen on the extraction of the detailed routes (5_4_electrical), a second and a third such round, each on the round before (5_5 and 5_6, clock nets split), an ECO for the kinds of miss that the rounds leave (5_7_electrical_eco), fill with the final netlist and SPEF |
 | `make gds` | `build/btk/6_final.gds` with the SRAM layouts merged |
 | `make handoff` | per revision in `build/handoff/base` and `build/handoff/revb`: GDS, netlist, SPEF and standalone SDC per corner, abstract LEF, Liberty at ss, tt and ff, each read back |
 | `make revb` | Revision B from the routed base database, in `build/revb/` |

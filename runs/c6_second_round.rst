@@ -202,7 +202,9 @@ check passed (``runs/handoff_readback.rst``, section H4), and
 Stage 5_6_electrical (commit 22a9818, ``flow/electrical_third.tcl``) runs
 the same round once more on 5_5's database. It was started as run C7 in a
 copy of this build folder (a clone at 22a9818, 4 threads) beside the
-sign-off runs; its result is not part of run C6. Its first lines:
+sign-off runs, and stopped by hand in its first detailed route, after its
+edits, when the stage's header comment was corrected and stage 5_7 added
+(below); its result is not part of run C6. Its first lines:
 
 .. code-block:: text
 
@@ -242,4 +244,6 @@ legalization, no routing) on C6's 5_5 database, 3 threads, 375 s:
    Dry run: 4 cells new, resized or moved; 8 nets to route again
 
 It has not run in full: whether the buffers' routed nets pass, and what
-the third round leaves for it, are open.
+the third round leaves for it, are open. Run C8 (commit b98ff11, 10
+threads, in C7's clone and build folder) runs stages 5_6 and 5_7 and the
+final stage; it had not finished when this record was written.

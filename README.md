@@ -136,8 +136,8 @@ A third electrical stage, 5_6_electrical (the same round on 5_5's
 database), and after it an ECO stage, 5_7_electrical_eco (a buffer beside
 a slow driver that is at its largest drive, and at each SRAM output over
 capacitance), are in the flow, and the final stage reads 5_7. Neither has
-run in full: 5_6 runs as run C7 in a copy of C6's build folder, and 5_7
-ran only dry on C6's 5_5 database (C6 record, section 6). Run C6's
+run in full: both run as run C8 in a copy of C6's build folder, and 5_7
+ran dry on C6's 5_5 database (C6 record, section 6). Run C6's
 figures are those of the flow at 0a5f65e, whose final stage reads 5_5.
 
 **Revision B** (`eco/`, `signoff/btk_revb.toml`, `runs/rb_revision_b.rst`,

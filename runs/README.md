@@ -29,4 +29,5 @@ stage does not give them.
 | C5 | a127499 (leaf buffers of the flow's own) in the same clone and build folder (stages to 3_4 C2's, same sources), from stage 4_cts; stage 5_4 and after at aa30e5b, sign-off with the pending list of 8e232d4; 8 threads (sign-off -j 4) | GDS, whole sign-off of both revisions (`--record`), hand-off views of both. 5_1 as T1 section 11's trial to the digit; 5_2 (10,487 s): slew 298 / 114 pins at ss / ff by the flow's extraction, antenna 0; 5_4 (one round, 11,810 s): slew 76 / 0, capacitance 1, antenna 0; sign-off of the base: SIGNOFF OPEN, 28 passed, open: electrical (76 / 17 / 0 slew pins at ss / tt / ff, worst 0.938 ns; 1 SRAM output over capacitance); Revision B first built with renamed base diodes (1,440 disturbed cells, over the cap), rebuilt at b3c7d24: 169 disturbed cells, sign-off SIGNOFF OPEN, 29 passed, open: electrical (86 / 17 / 0 pins) | +0.085 by the flow's extraction; met at every corner and mode (sign-off) | 0.000 | +0.049 (flow's extraction); met at every corner and mode (sign-off) | 0 | 0 router violations; 0 sign-off DRC faults | 683,753 um2 cells and taps (118,658 cells with taps and diodes after 5_4) | `c5_release.rst` |
 | T2 | aa30e5b with `ELECTRICAL_CLOCK_SPLIT=1`, stage 5_4 on a copy of C5's detailed routes (scratch folder, 6 threads); then the same stage on that result (4 threads) | stage 5_4 one round (slew 47 / 0 pins at ss / ff, capacitance 3, antenna 0); the second run crashed in its antenna repair on diode names; not a flow run | round 1: +0.077 by the flow's extraction | 0.000 | round 1: +0.043 (-0.522 before its hold repair) | | 0 router violations | round 1: 118,814 cells with taps | `f7_electrical_repair.rst` section 8 |
 | C6 | 66c3da7 (stage 5_5_electrical, 12 threads) in C5's clone and build folder, stages to 5_4 C5's; finishing, Revision B (with 8ba9e2e's command net repair, 8 threads) and sign-off at 0a5f65e | GDS, whole sign-off of both revisions (`--record -j 4`), hand-off views of both. 5_5 (second electrical round, clock nets split, 10,939 s): slew 76 → 18 / 0 pins at ss / ff by the flow's extraction, capacitance 2, antenna 0; sign-off of the base: SIGNOFF OPEN, 28 passed, open: electrical (18 / 0 / 0 slew pins at ss / tt / ff, worst 0.571 ns; 2 SRAM outputs over capacitance); Revision B: 191 disturbed cells, sign-off SIGNOFF OPEN, 29 passed, open: electrical (the base's misses only) | +0.083 by the flow's extraction; +0.082 at sign-off, met at every corner and mode | 0.000 | +0.046 (flow's extraction); +0.049 (ff) at sign-off, met at every corner and mode | 0 | 0 router violations; 0 sign-off DRC faults | 685,304 um2 cells and taps (118,641 cells with taps and diodes after 5_5) | `c6_second_round.rst` |
-| C7 | 22a9818 (stage 5_6_electrical, 4 threads) in a clone with a copy of C6's build folder, stages to 5_5 C6's | started beside C6's sign-off: round 3 listed 27 nets over 0.45 ns and changed 25 cells (62 nets to route again); not finished when this table was written | | | | | | | `c6_second_round.rst`, section 6 |
+| C7 | 22a9818 (stage 5_6_electrical, 4 threads) in a clone with a copy of C6's build folder, stages to 5_5 C6's | round 3 listed 27 nets over 0.45 ns and changed 25 cells (62 nets to route again), leaving the worst net (`transport_data_1[25]`, a flop at its largest drive into near loads) unchanged; stopped by hand in its first detailed route, since the stage's script changed (header) and stage 5_7 was added | | | | | | | `c6_second_round.rst`, section 6 |
+| C8 | b98ff11 (stages 5_6_electrical and 5_7_electrical_eco, 10 threads) in C7's clone and build folder, stages to 5_5 C6's | started after C7 was stopped; not finished when this table was written | | | | | | | `c6_second_round.rst`, section 6 |

@@ -15,7 +15,7 @@ block is one flat level in sky130hd at 83.3 MHz with seven OpenRAM SRAMs.
 The best routed design is run C6 (`runs/c6_second_round.rst`): release
 1.0's run C5 (commit b3c7d24, section Status) with a second electrical
 round, Revision B (the I/O ECO) rebuilt from it, and the hand-off views of
-both, built at commit 0a5f65e. **The design is not signed off**: both
+both, built up to commit 0a5f65e. **The design is not signed off**: both
 sign-off runs end SIGNOFF OPEN with slew (18 pins at the slow corner) and
 two SRAM outputs' capacitance open, as listed below (section Status) and in
 `signoff/pending`; every other check passes (28 for the base, 29 for
@@ -39,8 +39,9 @@ measurements. Unless another source is named, figures come from run C6
 to 5_4_electrical C5's: `make signoff` in a clean clone, stages up to
 detailed placement run C2's, the tree stage to detailed routing at commit
 a127499, the first electrical stage at aa30e5b, 8 threads), the second
-electrical stage 5_5 at commit 66c3da7 (12 threads) and finishing at
-0a5f65e; sign-off by `signoff run --record -j 4` at 0a5f65e
+electrical stage 5_5 and finishing at commit 66c3da7 (12 threads),
+Revision B with the pin stage of 8ba9e2e; sign-off by `signoff run
+--record -j 4` at 0a5f65e
 (`runs/signoff/c6_signoff.txt`), at ss_100C_1v60 with 5% OCV and extracted
 parasitics unless a corner is named.
 

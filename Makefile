@@ -13,6 +13,7 @@ all: test
 include flow/flow.mk
 include tests/gate/gate.mk
 include scripts/measure.mk
+include tests/formal/formal.mk
 -include eco/eco.mk
 
 # =============================================================================

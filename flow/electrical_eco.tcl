@@ -14,7 +14,9 @@
 #   - an SRAM output over its capacitance limit: a buffer at the pin, as in
 #     the rounds. Each round has pushed one or two other lane 2 outputs over
 #     the limit by rerouting their neighbours (C5: dout0[29]; C6: dout0[9]
-#     and dout0[12]).
+#     and dout0[12]). After the routes of the edits every SRAM output is
+#     checked again on the new extraction, and one found over gets its
+#     buffer in a further pass, two at most.
 # Every other net over the limit is listed and left to the rounds. Only the
 # changed nets are routed again; antennas are repaired with the diode names
 # held (flow/antenna_names.tcl), and the stage extracts and reports its own
@@ -100,16 +102,43 @@ read_extraction
 global_route -start_incremental
 detailed_placement
 
-# SRAM outputs over their capacitance limit at either corner
-set sram_outputs {}
-foreach corner {slow fast} {
-  set text [read_report $reports/electrical_eco_routed_${corner}_max_capacitance.rpt]
-  foreach {match pin} [regexp -all -inline -line {^(\S+/u_sram/dout[01]\[\d+\])\s.*VIOLATED} $text] {
-    if {$pin ni $sram_outputs} {
-      lappend sram_outputs $pin
+# SRAM outputs over their capacitance limit at either corner, each judged on
+# its own net's verbose check. A violator list leaves out a pin less than
+# about 1 fF over, whose slack in farads lies within the timer's tolerance
+# of zero: run C8's lane 2 dout0[23] (28.06 fF for 27.56 at sign-off) was
+# not listed.
+proc sram_outputs_over {label} {
+  set file $::env(STAGE_DIR)/reports/electrical_eco_${label}_sram_outputs.rpt
+  file delete -force $file
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match sky130_sram_* [[$inst getMaster] getName]]} continue
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+      set pin [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+      set net [get_full_name [get_nets -of_objects $pin]]
+      foreach corner {slow fast} {
+        report_check_types -max_capacitance -verbose -digits 5 -net $net -scenes $corner >> $file
+      }
     }
   }
+  set pattern {Pin (\S+) \S+ \(corner (\w+)\)\s+max capacitance\s+(\S+)\s+capacitance\s+(\S+)\s+-+\s+Slack\s+(\S+) \((\w+)\)}
+  set checks 0
+  foreach {match pin corner limit load slack verdict} [regexp -all -inline $pattern [read_report $file]] {
+    incr checks
+    if {$verdict eq "VIOLATED" && $pin ni $pins} {
+      puts [format "Electrical ECO SRAM output %s over its capacitance limit: %.2f fF at %s (limit %.2f fF)" \
+        $pin [expr {$load * 1000}] $corner [expr {$limit * 1000}]]
+      lappend pins $pin
+    }
+  }
+  if {!$checks} {
+    error "no capacitance check of an SRAM output in $file"
+  }
+  puts "Electrical ECO $label: $checks SRAM output checks, [llength $pins] over"
+  return $pins
 }
+set sram_outputs [sram_outputs_over routed]
 
 # Slow drivers at their largest drive. The driver's own pin must be over the
 # limit too: where only the far loads are slow, the wire is the cause and the
@@ -153,10 +182,14 @@ foreach entry $driver_buffers {
     -buffer_name eco_driver_buffer_$index -net_name eco_driver_net_$index
   incr index
 }
-foreach pin $sram_outputs {
-  puts "Electrical ECO SRAM output $pin over its capacitance limit: buffer at the pin"
-  buffer_at_macro_pin $pin eco_sram_output [list -net [get_nets -of_objects [get_pins $pin]]]
+proc buffer_sram_outputs {pins} {
+  foreach pin $pins {
+    buffer_at_macro_pin $pin eco_sram_output_$::sram_buffers [list -net [get_nets -of_objects [get_pins $pin]]]
+    incr ::sram_buffers
+  }
 }
+set ::sram_buffers 0
+buffer_sram_outputs $sram_outputs
 puts "Electrical ECO: [llength $driver_buffers] driver buffers, [llength $sram_outputs] SRAM output buffers"
 
 # Diodes of the changed nets stay until the antenna check after routing
@@ -179,6 +212,34 @@ set written $::env(STAGE_DIR)/5_7_electrical_eco_routed.odb
 write_db $written
 extract_corners $written
 set figures [report_figures eco]
+
+# SRAM outputs that the new routes pushed over
+for {set pass 2} {$pass <= 3} {incr pass} {
+  set sram_outputs [sram_outputs_over eco[expr {$pass - 1}]]
+  if {![llength $sram_outputs]} break
+  set placed [placement_state]
+  set nets_before [dict create]
+  foreach net [$block getNets] {
+    dict set nets_before [$net getName] 1
+  }
+  estimate_parasitics -global_routing
+  read_extraction
+  global_route -start_incremental
+  estimate_parasitics -placement
+  read_extraction
+  buffer_sram_outputs $sram_outputs
+  legalize_changed $placed
+  lassign [changed_since $placed $nets_before {}] changed_cells changed_nets
+  set rerouted [reroute_nets $changed_nets $reports/congestion_electrical_eco$pass.rpt]
+  puts "Electrical ECO pass $pass: [llength $changed_cells] cells new, resized or moved; $rerouted nets to route again"
+  route_and_repair_antennas $route_options $drc_report $::env(STAGE_DIR)/5_7_electrical_eco_failed.odb $pass
+  write_db $written
+  extract_corners $written
+  set figures [report_figures eco$pass]
+}
+if {$pass > 3} {
+  sram_outputs_over eco3
+}
 file copy -force $written $output_db
 report_design_area
 report_checks -path_delay max -group_path_count 5 -format end

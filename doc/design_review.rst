@@ -252,10 +252,11 @@ none, and the test or run that covers it.
      - run F2: ``make clock-tree`` and the sign-off clocks check (``runs/f2_closure.rst``); the
        expectation derived again from the levels of run F5's tree (4.6 ns ss, 1.7 ns ff), met by
        run F6 (``runs/f6_post_route_eco.rst``, section 3), and from the levels of run C5's tree
-       (4.1 ns ss, 1.5 ns ff), met by C5 (4.143 and 1.507 ns) and C6 (4.090 and 1.490 ns); port skew
-       passes at sign-off on each (C5: 0.341 ns at ss, ``runs/c5_release.rst``, sections 3 and 4;
-       C6, whose second electrical round split clock nets: 0.416 ns, ``runs/c6_second_round.rst``,
-       sections 3 and 4)
+       (4.1 ns ss, 1.5 ns ff), met by C5 (4.143 and 1.507 ns), C6 (4.090 and 1.490 ns) and C8 (4.094
+       and 1.492 ns); port skew passes at sign-off on each (C5: 0.341 ns at ss,
+       ``runs/c5_release.rst``, sections 3 and 4; C6, whose second electrical round split clock
+       nets: 0.416 ns, ``runs/c6_second_round.rst``, sections 3 and 4; C8: 0.420 ns,
+       ``runs/c8_electrical_eco.rst``, section 4)
    * - B7
      - A buffer at every SRAM pin would not fix the slew misses of run F1, most of which were on short
        nets with X1 drivers and on nets loaded by antenna diodes, and would add cells to passing nets.

@@ -282,3 +282,30 @@ revision and 4.089, 2.269 and 1.490 ns on Revision B; ``doc/integration.rst``, s
 rest. ``make handoff-check-bad`` on C6's base views saw each broken view fail as in section H3: 196
 SDC differences, three Liberty differences, four LEF and three GDS faults, and three unannotated
 drivers of the SPEF (``build/handoff_check_bad_c6.log``, exit 0).
+
+H5: hand-off views of C8, base revision
+=======================================
+
+``make handoff-base`` in run C8's clone wrote and read back the views of C8's final database (stage
+5_7_electrical_eco of commit b9c8e4c), one thread a session and three sessions at a time, beside the
+sign-off run. Every check passed (no FAIL line in ``check/readback.txt``).
+
+.. list-table:: Read-back of run C8, base revision, worst difference from the block
+   :header-rows: 1
+
+   * - View
+     - Base revision
+   * - LEF in a test top (size, 224 pins, edges, obstructions li1 to met4, met5 open, 44 VDD and 45 VSS straps)
+     - pass, 222 signal pins, 0 off their edge
+   * - GDS (top cell, outline, 224 labels inside their pins, 8,204 met5 shapes inside the straps)
+     - pass
+   * - SDC, both modes, port slack without derates, 5 ps
+     - 0.9 ps at ss, 0.3 ps at tt, 0.6 ps at ff
+   * - Liberty in the test top, port slack, 5 ps, reset pins left out
+     - 0.4 ps at ss, 0.3 ps at tt, 0.3 ps at ff
+   * - SPEF, every loaded driver annotated
+     - pass, each corner
+
+The SDC difference at ss is back under 1 ps (C6: 2.8 ps on ``scan_in[3]``); its cause was not traced
+in either run. The hand-off SDC's mean clk_trk arrival, with the SDC's clock driver, is 4.094 ns at
+ss, 2.272 ns at tt and 1.492 ns at ff. ``make handoff-check-bad`` was not run again on C8's views.

@@ -12,20 +12,21 @@ extractor turns the finished sums into magnitude and phase, two Kalman engines
 update the tracks, and a formatter adds each element's calibration offset. The
 block is one flat level in sky130hd at 83.3 MHz with seven OpenRAM SRAMs.
 
-The best routed design is run C6 (`runs/c6_second_round.rst`): release
-1.0's run C5 (commit b3c7d24, section Status) with a second electrical
-round, Revision B (the I/O ECO) rebuilt from it, and the hand-off views of
-both, built up to commit 0a5f65e. **The design is not signed off**: both
-sign-off runs end SIGNOFF OPEN with slew (18 pins at the slow corner) and
-two SRAM outputs' capacitance open, as listed below (section Status) and in
-`signoff/pending`; every other check passes (28 for the base, 29 for
-Revision B), setup and hold at every corner and mode, antenna, DRC and LVS
-among them. The own register skew limit (300 ps) is not met either. RTL
-freeze is declared (section Status).
+The best routed design is run C8 (`runs/c8_electrical_eco.rst`): run
+C6's second electrical round (`runs/c6_second_round.rst`) followed by a
+third round and an electrical ECO stage, built up to commit b9c8e4c and
+signed off at f943b73. **The design is not signed off**: the base
+sign-off ends SIGNOFF OPEN with slew open on one extractor clock net (11
+pins at the slow corner, worst 0.585 ns), as listed below (section Status)
+and in `signoff/pending`; every other check passes (28), setup and hold at
+every corner and mode, capacitance, antenna, DRC and LVS among them. The
+own register skew limit (300 ps) is not met either. Revision B and the
+hand-off views of both revisions were last signed off and read back on run
+C6. RTL freeze is declared (section Status).
 
 ![Layout](runs/layout.png)
 
-The picture shows run C6's routed database after the second electrical
+The picture shows run C8's routed database after the electrical ECO
 stage and before fill: four lane banks in the north row, the engine state banks and the
 calibration table in the south row, logic in red and flops in blue. `make
 picture` draws it. `runs/revb_pins.png` shows Revision B's south-edge pins and
@@ -33,44 +34,44 @@ command routes on its database rebuilt on C6 (`make revb-picture`).
 
 ## Targets and results
 
-The table below compares the specification's targets with run C6's
-measurements. Unless another source is named, figures come from run C6
-(`runs/c6_second_round.rst`): run C5's clone and build folder (stages up
-to 5_4_electrical C5's: `make signoff` in a clean clone, stages up to
-detailed placement run C2's, the tree stage to detailed routing at commit
-a127499, the first electrical stage at aa30e5b, 8 threads), the second
-electrical stage 5_5 and finishing at commit 66c3da7 (12 threads),
-Revision B with the pin stage of 8ba9e2e; sign-off by `signoff run
---record -j 4` at 0a5f65e
-(`runs/signoff/c6_signoff.txt`), at ss_100C_1v60 with 5% OCV and extracted
-parasitics unless a corner is named.
+The table below compares the specification's targets with run C8's
+measurements. Unless another source is named, figures come from run C8
+(`runs/c8_electrical_eco.rst`): a copy of run C6's build folder (stages up
+to 5_4_electrical run C5's, with stages up to detailed placement run C2's,
+the tree stage to detailed routing at commit a127499 and the first
+electrical stage at aa30e5b; the second electrical stage 5_5 C6's at
+66c3da7), the third electrical stage 5_6 at b98ff11 and the ECO stage 5_7
+and finishing at b9c8e4c (14 threads); sign-off by `signoff run --record
+-j 4` at f943b73 (`runs/signoff/c8_signoff.txt`), at ss_100C_1v60 with 5%
+OCV and extracted parasitics unless a corner is named.
 
 | Target | Limit | Measured, base revision | Source |
 |---|---|---|---|
-| clk_trk setup | 12.0 ns period, slack at least 0 | +0.082 ns at ss (engine 0 operand select into multiplier 1); met at every corner and mode | sign-off slack, C6 (36 of 36 items) |
-| Hold, all corners and modes | slack at least 0 | +0.049 ns worst (ff, a scan data input in the formatter) | sign-off slack, C6 |
-| Scan shift at 25 MHz | setup slack at least 0 | +3.41 ns at ss | sign-off slack, shift mode, C6 |
-| Port registers within the mean clock arrival | 0.5 ns (with macros) | 0.416 ns at ss, 0.202 ns at tt, 0.122 ns at ff (clk_trk) | sign-off clocks, C6 (16 of 16 items) |
-| Clock pin slew at tt_025C_1v80 | 150 ps | 109.58 ps worst, 0 of 5,359 pins over | sign-off clocks, C6 |
-| Slew | 0.5 ns | 18 pins over at ss (worst 0.571 ns), 0 at tt, 0 at ff; not met | sign-off electrical, C6 |
-| Capacitance | Liberty limits, SRAM outputs 27.56 fF | 2 SRAM outputs over (lane 2 `dout0[12]` and `dout0[9]`, 33.94 fF at ss, 31.00 fF at tt); not met | sign-off electrical, C6 |
-| Antenna | none | 0 nets | sign-off antenna, C6 |
-| update_cycles | at most 1,264 | 1,050 | sign-off goals (bench workload run), C6 |
-| set_cycles | at most 80 | 73 | sign-off goals (bench workload run), C6 |
-| latency_cycles | at most 32 | 26 | `make latency` beside C6 (RTL unchanged since d11d08d's findings B1 and B2) |
-| RTL line and branch coverage | 90% | 98.9% lines, 97.3% branches | sign-off coverage, commit a8e0e08 (3 of 3 items passed again in C6) |
-| Utilization | 46% | 50.34% routed (cells and taps with macros, fill and decap left out) | `make utilization`, C6 |
-| Outline | frozen, die 4,467,700 to 4,512,600 um2 | core 3,623.88 x 1,210.40 um, die 3,644.12 x 1,232.16 um (4,490,139 um2) | sign-off goals, C6 |
-| Scan chains | every flop, 7 + 1 chains, no SRAM access in shift | 5,359 flops, chains of 747 to 748 and 129, all flushed; every SRAM select at 1 | `make scan-shift`, C6 netlist |
-| Control outputs after reset | never unknown | known at every edge from the fifth after reset | `make reset-sim`, C6 netlist |
-| clk_trk insertion delay | 4.1 ns ss, 1.5 ns ff, within 15% (specification, section 9.3, from the tree's levels) | 4.090 ns ss, 1.490 ns ff (register mean, each corner on its own extraction) | `make clock-tree`, C6 |
-| Register clock skew (own limit) | 300 ps | 0.866 ns ss, 0.313 ns ff; every macro clock pin within 0.237 ns of the register mean; not met | `make clock-tree`, C6 |
-| IR drop | 3% per rail | 0.550% (9.91 mV), fed at both ends of every met5 strap | sign-off ir, C6 |
-| DRC and LVS | clean | DRC passed (3 of 3 items), LVS matched (SRAMs as the kit's black boxes), routing passed | sign-off drc, lvs and routing, C6 |
-| Power (workload run) | | 102.53 mW at tt (53.9 mW of it in the SRAMs) | sign-off power, C6 |
-| Mutation check | the sign-off's bar | passed, with four surviving mutants noted (2, 91, 93, 108; argued equivalent, not proven) | sign-off mutants, C6 |
+| clk_trk setup | 12.0 ns period, slack at least 0 | +0.082 ns at ss (engine 0 operand select into multiplier 1); met at every corner and mode | sign-off slack, C8 (36 of 36 items) |
+| Hold, all corners and modes | slack at least 0 | +0.048 ns worst (ff, a lane 3 write data flop into a scan data input of engine 1's multiplier) | sign-off slack, C8 |
+| Scan shift at 25 MHz | setup slack at least 0 | +3.40 ns at ss | sign-off slack, shift mode, C8 |
+| Port registers within the mean clock arrival | 0.5 ns (with macros) | 0.420 ns at ss, 0.198 ns at tt, 0.118 ns at ff (clk_trk) | sign-off clocks, C8 (16 of 16 items) |
+| Clock pin slew at tt_025C_1v80 | 150 ps | 109.58 ps worst, 0 of 5,359 pins over | sign-off clocks, C8 |
+| Slew | 0.5 ns | 11 pins over at ss on one extractor clock net (worst 0.585 ns), 0 at tt, 0 at ff; not met | sign-off electrical, C8 |
+| Capacitance | Liberty limits, SRAM outputs 27.56 fF | 0 pins over (worst lane 0 `dout0[28]`, 26.29 fF at ss) | sign-off electrical, C8 |
+| Antenna | none | 0 nets | sign-off antenna, C8 |
+| update_cycles | at most 1,264 | 1,050 | sign-off goals (bench workload run), C8 |
+| set_cycles | at most 80 | 73 | sign-off goals (bench workload run), C8 |
+| latency_cycles | at most 32 | 26 | `make latency` beside C8 (RTL unchanged since d11d08d's findings B1 and B2) |
+| RTL line and branch coverage | 90% | 99.0% lines, 97.5% branches | sign-off coverage, C8 (3 of 3 items) |
+| Utilization | 46% | 50.34% routed (cells and taps with macros, fill and decap left out) | `make utilization`, C8 |
+| Outline | frozen, die 4,467,700 to 4,512,600 um2 | core 3,623.88 x 1,210.40 um, die 3,644.12 x 1,232.16 um (4,490,139 um2) | sign-off goals, C8 |
+| Scan chains | every flop, 7 + 1 chains, no SRAM access in shift | 5,359 flops, chains of 747 to 748 and 129, all flushed; every SRAM select at 1 | `make scan-shift`, C8 netlist |
+| Control outputs after reset | never unknown | known at every edge from the fifth after reset | `make reset-sim`, C8 netlist |
+| clk_trk insertion delay | 4.1 ns ss, 1.5 ns ff, within 15% (specification, section 9.3, from the tree's levels) | 4.094 ns ss, 1.492 ns ff (register mean, each corner on its own extraction) | `make clock-tree`, C8 |
+| Register clock skew (own limit) | 300 ps | 0.915 ns ss, 0.328 ns ff; every macro clock pin within 0.271 ns of the register mean; not met | `make clock-tree`, C8 |
+| IR drop | 3% per rail | 0.551% (9.92 mV), fed at both ends of every met5 strap | sign-off ir, C8 |
+| DRC and LVS | clean | DRC passed (3 of 3 items), LVS matched (SRAMs as the kit's black boxes), routing passed | sign-off drc, lvs and routing, C8 |
+| Power (workload run) | | 102.72 mW at tt (53.9 mW of it in the SRAMs) | sign-off power, C8 |
+| Mutation check | the sign-off's bar | passed, with four surviving mutants noted (2, 91, 93, 108); 2 and 91 proved equivalent at their units' outputs, 93 only under an assumption the specification does not state, 108 undecided | sign-off mutants, C8; `make mutant-proofs` (`runs/m1_mutant_survivors.rst`) |
 
-Revision B, built from C6's final database with the ECO of commit 0a5f65e
+Revision B, last signed off on run C6 (its rebuild on C8 is in section
+Status), built from C6's final database with the ECO of commit 0a5f65e
 (`runs/rb_revision_b.rst`, section 8) and signed off by `signoff run
 signoff/btk_revb.toml --record -j 4` (`runs/signoff/c6_revb_signoff.txt`):
 
@@ -108,38 +109,45 @@ and leaf buffers of the flow's own; runs C2 to C4 were release runs
 overtaken by those fixes; run C5 (release 1.0) took slew to 76 pins at
 ss with one electrical round; run C6 ran a second round on C5's result
 (stage 5_5_electrical, with the clock tree's slow nets split and the diode
-names held so that a round can follow a round) and took it to 18.
+names held so that a round can follow a round) and took it to 18; run C8
+ran a third round (3 pins left, on a flop at its largest drive) and an ECO
+stage after the rounds (5_7_electrical_eco), which closed slew and every
+SRAM output's capacitance on its first pass but, buffering one more lane 2
+output in its second pass, pushed an extractor clock net over the slew
+limit.
 
 **Open** (the sign-off misses are also in `signoff/pending`):
 
-- Slew: 18 pins over 0.5 ns at ss (none at tt or ff), worst 0.571 ns, on
-  8 nets (run C6's record, section 2): two extractor transport flops whose
-  outputs carry hold buffers of the second round, that round's own
-  repeater into a lane 1 SRAM input and one of its buffer splits, whose
-  routed wires came out longer than placed, a `nor2_1` in engine 1, the
-  lane 0 address bit 7, a lane 0 clock net that the round split and one of
-  its clock buffer copies. The rounds so far cut the slow pins about
-  fourfold each (298, 76, 18), but the worst net, the extractor's
-  `transport_data_1[25]`, is of a kind that the round leaves: its flop is
-  already at its largest drive and slow at its own pin, and its loads are
-  too near for a repeater (run C7's log, C6 record section 6).
-- Capacitance: two lane 2 SRAM outputs (`dout0[12]` and `dout0[9]`,
-  33.94 fF at ss for 27.56) that grew over the limit when the second round
-  rerouted their neighbours, as `dout0[29]` did in the first.
-- Own register skew limit (300 ps): 0.866 ns at ss, 0.313 ns at ff.
+- Slew: 11 pins over 0.5 ns at ss (none at tt or ff), worst 0.585 ns, all
+  on one net (run C8's record, section 3): the second round's clock split
+  buffer `electrical_split_59`, a `clkbuf_16` just south of lane 2's SRAM
+  output pins, into seven leaf buffers of the extractor's clock. The ECO
+  stage's second pass rerouted it while it routed a buffer at lane 2
+  `dout0[3]`, which its first pass had pushed over the capacitance limit.
+  The first pass alone left slew closed and one SRAM output over. Routes
+  near lane 2's read data pins have moved some neighbouring net over a
+  limit in every round and pass; the lane 2 outputs carry 24 to 25.5 fF
+  of wire to their first buffers against the 27.56 fF limit.
+- The flow's violator lists leave out a pin under about 1 fF over its
+  capacitance limit (its slack in farads is within the timer's tolerance
+  of zero). The ECO stage now judges every SRAM output on its own verbose
+  check (commit b9c8e4c); the rounds (stages 5_4 to 5_6) still read the
+  list.
+- Own register skew limit (300 ps): 0.915 ns at ss, 0.328 ns at ff (C6:
+  0.866 and 0.313 ns).
 - Four mutants survive the bench (the mutation check passes with them
-  noted: 2, 91, 93 and 108 in C6). Of the five in C5's sign-off, mutant 101
-  is caught by the bench run `answer` added after the release run (commit
-  7b395cf); the other four are argued equivalent at the ports, without
-  proof (run C5's record, section 4).
+  noted: 2, 91, 93 and 108). `make mutant-proofs` proves 2 and 91
+  equivalent at their units' outputs (2 under the specified reset length,
+  91 with scan off), 93 only under an assumption that the specification
+  does not state (no reset in slot 6 of an engine frame), and makes no
+  proof for 108 (`runs/m1_mutant_survivors.rst`). No legal stimulus was
+  found that shows any of them at the ports.
 
-A third electrical stage, 5_6_electrical (the same round on 5_5's
-database), and after it an ECO stage, 5_7_electrical_eco (a buffer beside
-a slow driver that is at its largest drive, and at each SRAM output over
-capacitance), are in the flow, and the final stage reads 5_7. Neither has
-run in full: both run as run C8 in a copy of C6's build folder, and 5_7
-ran dry on C6's 5_5 database (C6 record, section 6). Run C6's
-figures are those of the flow at 0a5f65e, whose final stage reads 5_5.
+Run C8's figures are those of the flow at b9c8e4c. The base hand-off
+views were written from C8's final database and read back, every check
+passing (`runs/handoff_readback.rst`, section H5). Revision B had not been
+rebuilt and signed off on C8 when this was written, so the second table
+above and the Revision B paragraph below are run C6's.
 
 **Revision B** (`eco/`, `signoff/btk_revb.toml`, `runs/rb_revision_b.rst`,
 sections 7 and 8) is built from the base's final database. On C5 its first
@@ -209,6 +217,7 @@ The whole flow and the sign-off are separate targets:
 | `make scan-shift reset-sim` | flush of all eight scan chains and the four-state reset run on `build/btk/6_final.v` |
 | `make utilization clock-tree latency` | utilization, clock skew and insertion delay per corner, command latency |
 | `make picture` | `runs/layout.png` |
+| `make mutant-proofs` | formal equivalence proofs of surviving mutants 2, 91 and 93 under the interface's rules, each with a run that must fail (about a minute, not part of `make test`) |
 
 Each stage writes its database under `build/btk/` and is redone when the
 content of one of its sources changes. Every own check has a `-bad` target

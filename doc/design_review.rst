@@ -272,7 +272,7 @@ none, and the test or run that covers it.
        the command nets are repaired and rerouted.
      - ``runs/rb_revision_b.rst``: command port slack at ss on the ECO database (C5, section 7: clock
        arrival 4.572 ns at the latest command flop, +2.65 ns of slack; C6, section 8, with a repeater
-       more on each long command net: +2.35 ns); sign-off of Revision B
+       more on each long command net: +2.35 ns; C8, section 9: +1.90 ns); sign-off of Revision B
    * - B9
      - ``smp_ready`` has no stated budget and would keep 4.8 ns in Revision B.
      - minor

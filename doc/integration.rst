@@ -17,10 +17,11 @@ otherwise the same routed design (interface specification, section 2).
 
 Figures in these notes come from the routed database of run C8 (run C6's second electrical round
 followed by a third round and an electrical ECO stage) and from the base hand-off views that ``make
-handoff-base`` wrote from it, unless another run is named. Revision B's figures are those of its
-database built on run C6 and of the views that ``make handoff-revb`` wrote from it. Run C8 is not
-signed off: slew on one extractor clock net (11 pins at the slow corner) is open (the block's README
-lists it), so these views are those of the best routed database, not of a signed-off one.
+handoff-base`` wrote from it, and from Revision B's database built on it and the views that ``make
+handoff-revb`` wrote, unless another run is named. Run C8 is not signed off: slew on one extractor
+clock net (11 pins at the slow corner) is open, and in Revision B one command net segment too (the
+block's README lists them), so these views are those of the best routed database, not of a
+signed-off one.
 
 2 Hand-off Views
 ================
@@ -126,8 +127,8 @@ contains the delay of the SDC's ``sky130_fd_sc_hd__clkbuf_8`` driver into the cl
 Run C6's second electrical round split nine clock tree nets whose slew was near or over the limit,
 which took the clk_trk means about 50 ps below C5's (4.089, 3.665 and 4.567 ns at ss, SDC 4.144 ns).
 Run C8's third round split three more and moved the means by 5 ps; its longest arrival at ss grew by
-49 ps (C6: 4.035, 3.541 and 4.408 ns, SDC 4.090 ns). Revision B's tree is frozen, and its views on
-C6 gave C6's figures within 2 ps (clk_trk at ss: mean 4.034 ns, SDC 4.089 ns). The specification
+49 ps (C6: 4.035, 3.541 and 4.408 ns, SDC 4.090 ns). Revision B's tree is frozen, and its views give the same figures within 2 ps (clk_trk at ss: mean
+4.039 ns, SDC 4.093 ns). The specification
 (section 9.3) expects 4.1 ns at ss and 1.5 ns at ff within 15%, which the block's own check holds on
 the flow's extraction (4.094 and 1.492 ns). The clk_trk registers spread over 0.92 ns at ss by the
 block's own check: the sample capture and lane 0
@@ -204,20 +205,20 @@ west and 10.88 um (four rows) north and south between its core and its edge, whi
 9 Read-back
 ===========
 
-Every view was read back once, the base revision's from the C8 database by ``make handoff-base`` and Revision B's from its database built on C6 by ``make handoff-revb``, as given
+Every view of both revisions was read back once from the C8 databases by ``make handoff-base`` and ``make handoff-revb``, as given
 below. The record of the run is kept with the runs.
 
 .. table:: Read-back checks
 
    ===========  ===========================================================  ==========================
-   View         Check                                                        Result, C8 and C6
+   View         Check                                                        Result, run C8
    ===========  ===========================================================  ==========================
    LEF          placed in a test top: class, size, every pin and its shape   pass
                 against the database, edges, obstructions, supply straps
    GDS          top cell, outline, every pin label inside its LEF pin, pin   pass
                 shapes, met5 only inside the supply straps
    SPEF         every driver with a load annotated, each corner              pass
-   SDC          port slack on the hand-off netlist and SPEF against the      within 3.8 ps
+   SDC          port slack on the hand-off netlist and SPEF against the      within 2.1 ps
                 mode SDC on the database, without derates, both modes
    Liberty      port slack of the view in the test top against the netlist   within 0.4 ps, reset pins
                 and SPEF, without derates or drivers                         left out

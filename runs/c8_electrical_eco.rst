@@ -235,8 +235,10 @@ every check passing (``runs/handoff_readback.rst``, section H5).
   lowers the misses of every class (pass 1 here, one SRAM output over) or a
   clock split in the ECO stage were not tried; the lasting fix is at the
   lane 2 read data pins before routing (section 3).
-- Revision B was rebuilt on C8's database by ``make revb`` beside the
-  sign-off; its sign-off and hand-off had not finished when this record was
-  written.
+- Revision B, rebuilt on C8's database (``runs/rb_revision_b.rst``,
+  section 9), ends SIGNOFF OPEN on the base's clock net and one command net
+  segment (0.512 ns); the pin stage's wire bound on the placement estimate
+  does not hold after routing for that segment. Both revisions' hand-off
+  views were read back (``runs/handoff_readback.rst``, section H5).
 - The own register skew (0.915 ns at ss) is not met; closing it needs the
   extractor's subtree built again (run F6's record, section 3).

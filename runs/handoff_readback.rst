@@ -283,29 +283,39 @@ rest. ``make handoff-check-bad`` on C6's base views saw each broken view fail as
 SDC differences, three Liberty differences, four LEF and three GDS faults, and three unannotated
 drivers of the SPEF (``build/handoff_check_bad_c6.log``, exit 0).
 
-H5: hand-off views of C8, base revision
-=======================================
+H5: hand-off views of C8, both revisions
+========================================
 
-``make handoff-base`` in run C8's clone wrote and read back the views of C8's final database (stage
-5_7_electrical_eco of commit b9c8e4c), one thread a session and three sessions at a time, beside the
-sign-off run. Every check passed (no FAIL line in ``check/readback.txt``).
+``make handoff-base`` and ``make handoff-revb`` in run C8's clone wrote and read back the views of
+C8's final database (stage 5_7_electrical_eco of commit b9c8e4c) and of Revision B rebuilt on it
+(commit f943b73), one thread a session and three sessions at a time, beside the sign-off runs.
+Every check of both revisions passed (no FAIL line in either ``check/readback.txt``).
 
-.. list-table:: Read-back of run C8, base revision, worst difference from the block
+.. list-table:: Read-back of run C8, worst difference from the block
    :header-rows: 1
 
    * - View
      - Base revision
+     - Revision B
    * - LEF in a test top (size, 224 pins, edges, obstructions li1 to met4, met5 open, 44 VDD and 45 VSS straps)
+     - pass, 222 signal pins, 0 off their edge
      - pass, 222 signal pins, 0 off their edge
    * - GDS (top cell, outline, 224 labels inside their pins, 8,204 met5 shapes inside the straps)
      - pass
+     - pass
    * - SDC, both modes, port slack without derates, 5 ps
      - 0.9 ps at ss, 0.3 ps at tt, 0.6 ps at ff
+     - 2.1 ps at ss, 0.7 ps at tt, 0.5 ps at ff
    * - Liberty in the test top, port slack, 5 ps, reset pins left out
+     - 0.4 ps at ss, 0.3 ps at tt, 0.3 ps at ff
      - 0.4 ps at ss, 0.3 ps at tt, 0.3 ps at ff
    * - SPEF, every loaded driver annotated
      - pass, each corner
+     - pass, each corner
 
-The SDC difference at ss is back under 1 ps (C6: 2.8 ps on ``scan_in[3]``); its cause was not traced
-in either run. The hand-off SDC's mean clk_trk arrival, with the SDC's clock driver, is 4.094 ns at
-ss, 2.272 ns at tt and 1.492 ns at ff. ``make handoff-check-bad`` was not run again on C8's views.
+The SDC differences at ss fell from C6's 2.8 and 3.8 ps to 0.9 and 2.1 ps; their cause was not
+traced in either run. The hand-off SDC's mean clk_trk arrival, with the SDC's clock driver, is
+4.094 ns at ss, 2.272 ns at tt and 1.492 ns at ff on the base revision and 4.093, 2.271 and 1.491 ns
+on Revision B. ``make handoff-check-bad`` on C8's base views saw each broken view fail as in section
+H3: 196 SDC differences, three Liberty differences, four LEF and three GDS faults, and three
+unannotated drivers of the SPEF (``build/handoff_check_bad_c8.log``, exit 0).

@@ -369,3 +369,50 @@ outputs): no command net is over a limit now. Setup is +0.076 ns at ss (the base
 +0.082 ns on the base), hold +0.049 ns at ff, eco_cells 166 as the frozen check counts them. The
 hand-off views of this Revision B were read back (``runs/handoff_readback.rst``, section H4), and
 ``runs/revb_pins.png`` is redrawn from it.
+
+9. Run on C8
+============
+
+Revision B was rebuilt from run C8's final database (``runs/c8_electrical_eco.rst``) at commit
+f943b73 with the same ECO scripts as in section 8. The pin stage's repair again inserted 34
+buffers in 22 nets; the route stage took 1,235 s.
+
+.. code-block:: text
+
+   Class          added   removed   resized     moved     total
+   clock              0         0         0         0         0
+   flop               0         0         0         0         0
+   other             39       101        12        25       177
+   Disturbed standard cells 177, cap 1000 (physical-only cells not counted)
+   Pins changed 22: 22 allowed, 0 others
+   ECO compare: PASS
+
+The final stage's own report at the slow corner gives the command ports +1.90 ns of setup slack
+(``cmd_phase[0]``; +2.35 ns on C6) and +0.65 ns of hold slack (``cmd_valid``). The flop's clock
+arrives at 4.442 ns and its output leaves the block at 7.069 ns, 1.65 ns after the flop's output
+through the channel repeaters; why this is about 0.45 ns more than on C6 was not traced. ``make
+revb-sdc-check`` passed; ``make eco-compare-bad`` and ``make revb-sdc-check-bad`` failed at exactly
+the faults of their cases (``build/revb_checks_c8.log``).
+
+``signoff run signoff/btk_revb.toml --record -j 4`` (``runs/signoff/c8_revb_signoff.txt``, 3,384 s):
+
+.. code-block:: text
+
+   OPEN  electrical   17 of 19 items passed, 396 s
+           fail slew/func/ss_100C_1v60: 12 pins over; worst u_extract_extract_clock_leaf_73/A 0.5829 ns (at most 0.5), ANTENNA_3473/DIODE 0.5829 ns (at most 0.5)
+   PASS  slack        36 of 36 items passed, 410 s
+   PASS  frozen       8 of 8 items passed, 558 s
+   PASS  goals        5 of 5 items passed, 0 s
+   SIGNOFF OPEN btk_revb (not signed off): 29 passed; open: electrical; not applicable: rebuilt, levels, faults, record
+
+Eleven of the twelve slow pins are the base's extractor clock net. The twelfth is on a command
+net: the input of the channel repeater ``wire9389`` (a ``buf_16`` near the south edge) reaches
+0.512 ns at ss, driven by the repeater ``wire9390`` about 660 um away (half-perimeter) on the same
+net (listing of the sign-off's slew report and of the database). The pin stage's
+``-max_wire_length 500`` bounds the placement estimate of each segment, not its routed length, so
+the route through the channel came out longer than the repair assumed. Capacitance passes at every
+corner. Setup is +0.082 ns at ss (the base's engine 0 path), hold +0.048 ns at ff, port register
+skew 0.419 ns at ss, and eco_cells 166 as the frozen check counts them. The hand-off views of this
+Revision B were read back (``runs/handoff_readback.rst``, section H5), and ``runs/revb_pins.png``
+is redrawn from it. The pending row's reason at f943b73 named the base's misses only; it was
+corrected after this run to name the command net too.

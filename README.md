@@ -20,9 +20,11 @@ sign-off ends SIGNOFF OPEN with slew open on one extractor clock net (11
 pins at the slow corner, worst 0.585 ns), as listed below (section Status)
 and in `signoff/pending`; every other check passes (28), setup and hold at
 every corner and mode, capacitance, antenna, DRC and LVS among them. The
-own register skew limit (300 ps) is not met either. Revision B and the
-hand-off views of both revisions were last signed off and read back on run
-C6. RTL freeze is declared (section Status).
+own register skew limit (300 ps) is not met either. Revision B, rebuilt
+on C8, ends SIGNOFF OPEN on the same clock net and one command net segment
+(0.512 ns); 29 of its checks pass. The hand-off views of both revisions
+were written from C8 and read back. RTL freeze is declared (section
+Status).
 
 ![Layout](runs/layout.png)
 
@@ -30,7 +32,7 @@ The picture shows run C8's routed database after the electrical ECO
 stage and before fill: four lane banks in the north row, the engine state banks and the
 calibration table in the south row, logic in red and flops in blue. `make
 picture` draws it. `runs/revb_pins.png` shows Revision B's south-edge pins and
-command routes on its database rebuilt on C6 (`make revb-picture`).
+command routes on its database rebuilt on C8 (`make revb-picture`).
 
 ## Targets and results
 
@@ -70,21 +72,21 @@ OCV and extracted parasitics unless a corner is named.
 | Power (workload run) | | 102.72 mW at tt (53.9 mW of it in the SRAMs) | sign-off power, C8 |
 | Mutation check | the sign-off's bar | passed, with four surviving mutants noted (2, 91, 93, 108); 2 and 91 proved equivalent at their units' outputs, 93 only under an assumption the specification does not state, 108 undecided | sign-off mutants, C8; `make mutant-proofs` (`runs/m1_mutant_survivors.rst`) |
 
-Revision B, last signed off on run C6 (its rebuild on C8 is in section
-Status), built from C6's final database with the ECO of commit 0a5f65e
-(`runs/rb_revision_b.rst`, section 8) and signed off by `signoff run
-signoff/btk_revb.toml --record -j 4` (`runs/signoff/c6_revb_signoff.txt`):
+Revision B, built from C8's final database with the ECO scripts of
+commit f943b73 (`runs/rb_revision_b.rst`, section 9) and signed off by
+`signoff run signoff/btk_revb.toml --record -j 4`
+(`runs/signoff/c8_revb_signoff.txt`):
 
 | Target | Limit | Measured, Revision B | Source |
 |---|---|---|---|
-| Disturbed standard cells | at most 1,000, no flop added, tree unchanged | 191 (53 added, 101 removed, 12 resized, 25 moved); no flop, clock-tree cell or macro changed; only the 22 command pins moved | `make eco-compare` (`runs/signoff/c6_revb_eco_compare.txt`); sign-off frozen (8 of 8 items) and goal eco_cells: 166 (at most 1,000), as the frozen check counts them |
-| Command output budget | 6.6 ns | +2.35 ns setup, +0.52 ns hold at ss (ECO's own report) | `build/revb/logs/revb_final.log` |
+| Disturbed standard cells | at most 1,000, no flop added, tree unchanged | 177 (39 added, 101 removed, 12 resized, 25 moved); no flop, clock-tree cell or macro changed; only the 22 command pins moved | `make eco-compare` (`runs/signoff/c8_revb_eco_compare.txt`); sign-off frozen (8 of 8 items) and goal eco_cells: 166 (at most 1,000), as the frozen check counts them |
+| Command output budget | 6.6 ns | +1.90 ns setup, +0.65 ns hold at ss (ECO's own report) | `build/revb/logs/revb_final.log` |
 | Revision B port budgets | exactly 6.6 ns on `cmd_*` and `smp_ready`, 5.4 ns on the sample inputs | 121 functional-mode port delays at those budgets, the rest as the base | `make revb-sdc-check` |
-| Setup and hold | slack at least 0 | +0.076 ns setup at ss, +0.049 ns hold worst (ff); met at every corner and mode | sign-off slack |
-| Slew | 0.5 ns | the base's 18 pins over at ss (worst 0.571 ns), 0 at tt and ff; no command net over; not met | sign-off electrical |
-| Capacitance | Liberty limits | the base's two SRAM outputs; not met | sign-off electrical |
+| Setup and hold | slack at least 0 | +0.082 ns setup at ss, +0.048 ns hold worst (ff); met at every corner and mode | sign-off slack |
+| Slew | 0.5 ns | 12 pins over at ss: the base's 11 on the extractor clock net (worst 0.583 ns) and one command net repeater input (`wire9389/A`, 0.512 ns); 0 at tt and ff; not met | sign-off electrical |
+| Capacitance | Liberty limits | 0 pins over | sign-off electrical |
 | Antenna, DRC, LVS | none, clean | antenna 0 nets; DRC passed (3 of 3 items); LVS matched (SRAMs as black boxes) | sign-off antenna, drc, lvs |
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF OPEN btk_revb: 29 passed; open: electrical | `runs/signoff/c6_revb_signoff.txt` |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF OPEN btk_revb: 29 passed; open: electrical | `runs/signoff/c8_revb_signoff.txt` |
 
 ## Status
 
@@ -143,14 +145,11 @@ limit.
   proof for 108 (`runs/m1_mutant_survivors.rst`). No legal stimulus was
   found that shows any of them at the ports.
 
-Run C8's figures are those of the flow at b9c8e4c. The base hand-off
-views were written from C8's final database and read back, every check
-passing (`runs/handoff_readback.rst`, section H5). Revision B had not been
-rebuilt and signed off on C8 when this was written, so the second table
-above and the Revision B paragraph below are run C6's.
+Run C8's figures are those of the flow at b9c8e4c, and Revision B's of
+its ECO scripts at f943b73.
 
 **Revision B** (`eco/`, `signoff/btk_revb.toml`, `runs/rb_revision_b.rst`,
-sections 7 and 8) is built from the base's final database. On C5 its first
+sections 7 to 9) is built from the base's final database. On C5 its first
 build failed its cap (1,440 disturbed cells) because its pin stage renamed
 619 base diodes to close the gaps in their numbering; the gaps are now
 held with placeholders while `repair_antennas` runs
@@ -159,13 +158,18 @@ were just over the slew limit; the pin stage now keeps every command net
 within 500 um of wire (commit 8ba9e2e). Rebuilt on C6, it disturbs 191
 standard cells (53 added, 101 removed, 12 resized, 25 moved; no flop,
 clock-tree cell or macro), moves only the 22 command pins, and gives the
-command ports +2.35 ns of setup slack at ss by its own report. Its
-sign-off ends SIGNOFF OPEN btk_revb with 29 checks passed (frozen, slack,
-DRC and LVS among them) and electrical open on the base's misses only.
+command ports +2.35 ns of setup slack at ss by its own report; its
+sign-off ended OPEN on the base's misses only. Rebuilt on C8, it disturbs
+177 standard cells, gives the command ports +1.90 ns, and its sign-off
+ends SIGNOFF OPEN btk_revb with 29 checks passed (frozen, slack, DRC and
+LVS among them) and electrical open on the base's clock net and one
+command net segment in the south channel (`wire9389/A`, 0.512 ns at ss):
+the pin stage bounds each segment at 500 um on the placement estimate, and
+this one's route came out longer.
 
 **Hand-off.** `make handoff-base` and `make handoff-revb` wrote the views
-of both revisions from C6's databases and read every one back
-(`runs/handoff_readback.rst`, section H4; C5's views in section H3);
+of both revisions from C8's databases and read every one back
+(`runs/handoff_readback.rst`, section H5; C6's views in section H4);
 `doc/integration.rst` gives their figures.
 
 **Release 1.0** is commit b3c7d24 (tag `release-1.0`). Its databases,

@@ -30,4 +30,4 @@ stage does not give them.
 | T2 | aa30e5b with `ELECTRICAL_CLOCK_SPLIT=1`, stage 5_4 on a copy of C5's detailed routes (scratch folder, 6 threads); then the same stage on that result (4 threads) | stage 5_4 one round (slew 47 / 0 pins at ss / ff, capacitance 3, antenna 0); the second run crashed in its antenna repair on diode names; not a flow run | round 1: +0.077 by the flow's extraction | 0.000 | round 1: +0.043 (-0.522 before its hold repair) | | 0 router violations | round 1: 118,814 cells with taps | `f7_electrical_repair.rst` section 8 |
 | C6 | 66c3da7 (stage 5_5_electrical, 12 threads) in C5's clone and build folder, stages to 5_4 C5's; finishing, Revision B (with 8ba9e2e's command net repair, 8 threads) and sign-off at 0a5f65e | GDS, whole sign-off of both revisions (`--record -j 4`), hand-off views of both. 5_5 (second electrical round, clock nets split, 10,939 s): slew 76 → 18 / 0 pins at ss / ff by the flow's extraction, capacitance 2, antenna 0; sign-off of the base: SIGNOFF OPEN, 28 passed, open: electrical (18 / 0 / 0 slew pins at ss / tt / ff, worst 0.571 ns; 2 SRAM outputs over capacitance); Revision B: 191 disturbed cells, sign-off SIGNOFF OPEN, 29 passed, open: electrical (the base's misses only) | +0.083 by the flow's extraction; +0.082 at sign-off, met at every corner and mode | 0.000 | +0.046 (flow's extraction); +0.049 (ff) at sign-off, met at every corner and mode | 0 | 0 router violations; 0 sign-off DRC faults | 685,304 um2 cells and taps (118,641 cells with taps and diodes after 5_5) | `c6_second_round.rst` |
 | C7 | 22a9818 (stage 5_6_electrical, 4 threads) in a clone with a copy of C6's build folder, stages to 5_5 C6's | round 3 listed 27 nets over 0.45 ns and changed 25 cells (62 nets to route again), leaving the worst net (`transport_data_1[25]`, a flop at its largest drive into near loads) unchanged; stopped by hand in its first detailed route, since the stage's script changed (header) and stage 5_7 was added | | | | | | | `c6_second_round.rst`, section 6 |
-| C8 | b98ff11 (stage 5_6_electrical, 14 threads; a first start at 10 threads ended with the working session) and b9c8e4c (stage 5_7_electrical_eco with the exact SRAM output check, 14 threads) in C7's clone and build folder, stages to 5_5 C6's; sign-off and Revision B at f943b73 | GDS, whole sign-off of both revisions (`--record -j 4`), hand-off views. 5_6 (third round, 8,465 s): slew 18 → 3 / 0 pins at ss / ff, SRAM outputs over 2 → 2 (exact check); 5_7 first run (b98ff11): 0 / 0 by its figures, but the sign-off found lane 2 `dout0[23]` at 28.06 fF, under 1 fF over and so missing from the violator list; 5_7 again (b9c8e4c, 4,879 s): pass 1 slew 0, one SRAM output pushed over, pass 2 buffered it and disturbed an extractor clock split net (11 pins, 0.585 ns at ss at sign-off); sign-off of the base: SIGNOFF OPEN, open: electrical (that net only; every SRAM output within its limit) | +0.083 by the flow's extraction | 0.000 | +0.013 (flow's extraction) | 0 | 0 router violations | 118,666 cells with taps and diodes after 5_7 | `c8_electrical_eco.rst` |
+| C8 | b98ff11 (stage 5_6_electrical, 14 threads; a first start at 10 threads ended with the working session) and b9c8e4c (stage 5_7_electrical_eco with the exact SRAM output check, 14 threads) in C7's clone and build folder, stages to 5_5 C6's; sign-off and Revision B at f943b73 | GDS, whole sign-off of both revisions (`--record -j 4`), hand-off views. 5_6 (third round, 8,465 s): slew 18 → 3 / 0 pins at ss / ff, SRAM outputs over 2 → 2 (exact check); 5_7 first run (b98ff11): 0 / 0 by its figures, but the sign-off found lane 2 `dout0[23]` at 28.06 fF, under 1 fF over and so missing from the violator list; 5_7 again (b9c8e4c, 4,879 s): pass 1 slew 0, one SRAM output pushed over, pass 2 buffered it and disturbed an extractor clock split net (11 pins, 0.585 ns at ss at sign-off); sign-off of the base: SIGNOFF OPEN, 28 passed, open: electrical (that net only; every SRAM output within its limit); Revision B rebuilt on it: 177 disturbed cells, SIGNOFF OPEN, 29 passed, open: electrical (the base's net and one command net segment, 0.512 ns); hand-off views of both read back | +0.083 by the flow's extraction | 0.000 | +0.013 (flow's extraction) | 0 | 0 router violations | 118,666 cells with taps and diodes after 5_7 | `c8_electrical_eco.rst` |

@@ -206,7 +206,7 @@ placement and scan stitching with the constraint, grid and floorplan checks
 (`make ci-place`), `signoff run --early` on a legalized copy of that
 placement, and the scan shift and four-state reset runs on its netlist, each
 with its failing case (`make ci-gate`). `.ci/run` on a clean clone with an
-empty HOME passed in 741 s at commit f531d1d (8 cores, beside other runs).
+empty HOME passed in 837 s at commit 245b1be (8 cores, beside other runs); the commits after it change only records and the pending rows.
 
 The whole flow and the sign-off are separate targets:
 

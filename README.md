@@ -185,8 +185,8 @@ been run (about 11 hours here). Neither revision is signed off, so
 `signoff run --release` was not run. Commits after b3c7d24 up to 487bee9
 change only records, the pending rows' wording and the bench (run
 `answer`, commit 7b395cf). From 66c3da7 on, the flow has further
-electrical stages and Revision B a shorter command net repair (runs C6 and
-C7); they are not part of release 1.0. Synthesis now signs only
+electrical stages and Revision B a shorter command net repair (runs C6 to
+C8); they are not part of release 1.0. Synthesis now signs only
 `design.json`'s source list, so a new bench run no longer rebuilds the
 layout.
 

@@ -11,6 +11,15 @@ VIEWS_DIR := $(BUILD_DIR)/views
 THREADS   ?= 8
 
 OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
+# A stage repeats exactly only at the thread count it was built with, so the
+# stages after the second electrical round keep the counts of run C8
+# (5_5 at 12 threads, 5_6 to 6_final at 14), and every other stage THREADS.
+# THREADS_<stage>=N on the command line sets one stage's count.
+THREADS_5_5_electrical     ?= 12
+THREADS_5_6_electrical     ?= 14
+THREADS_5_7_electrical_eco ?= 14
+THREADS_6_final            ?= 14
+stage_openroad = openroad -no_init -no_splash -exit -threads $(or $(THREADS_$(1)),$(THREADS))
 ORFS     := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
             DESIGN_CONFIG=$(FLOW_DIR)/config.mk WORK_HOME=$(ORFS_DIR) \
             BUILD_DIR=$(BUILD_DIR) NUM_CORES=$(THREADS)
@@ -79,7 +88,7 @@ $(STAGE_DIR)/$(1).odb: $(STAGE_DIR)/$(2) $(call sig,$(FLOW_DIR)/$(3).tcl $(FLOW_
                        $(BTK_ROOT)/constraints/btk_func.sdc)
 	@mkdir -p $(STAGE_DIR)/logs $(STAGE_DIR)/reports
 	@start=$$$$(date +%s); \
-	set -o pipefail; $(OPENROAD) $(FLOW_DIR)/$(3).tcl 2>&1 | tee $(STAGE_DIR)/logs/$(1).log > /dev/null \
+	set -o pipefail; $(call stage_openroad,$(1)) $(FLOW_DIR)/$(3).tcl 2>&1 | tee $(STAGE_DIR)/logs/$(1).log > /dev/null \
 	  || { tail -20 $(STAGE_DIR)/logs/$(1).log; exit 1; }; \
 	echo "$(1): $$$$(( $$$$(date +%s) - start )) s" | tee -a $(STAGE_DIR)/logs/times.txt
 endef
@@ -147,7 +156,7 @@ $(STAGE_DIR)/$(1).odb: $(STAGE_DIR)/$(2).odb \
 	@mkdir -p $(STAGE_DIR)/$(subst _electrical,,$(1))/logs $(STAGE_DIR)/$(subst _electrical,,$(1))/reports $(STAGE_DIR)/logs
 	ln -s ../$(2).odb $(STAGE_DIR)/$(subst _electrical,,$(1))/5_2_route.odb
 	@start=$$$$(date +%s); \
-	set -o pipefail; STAGE_DIR=$(STAGE_DIR)/$(subst _electrical,,$(1)) $(OPENROAD) $(FLOW_DIR)/$(3).tcl 2>&1 \
+	set -o pipefail; STAGE_DIR=$(STAGE_DIR)/$(subst _electrical,,$(1)) $(call stage_openroad,$(1)) $(FLOW_DIR)/$(3).tcl 2>&1 \
 	  | tee $(STAGE_DIR)/logs/$(1).log > /dev/null || { tail -20 $(STAGE_DIR)/logs/$(1).log; exit 1; }; \
 	echo "$(1): $$$$(( $$$$(date +%s) - start )) s" | tee -a $(STAGE_DIR)/logs/times.txt
 	for corner in slow fast; do \

@@ -95,8 +95,8 @@ none, and the test or run that covers it.
      - Reset synchronizers on the scan chains reset their domain whenever shift moved a 0 through
        them.
      - serious
-     - The synchronizers pass the pin through in ``test_mode``, and the shift mode holds both resets
-       at 1.
+     - The synchronizers pass the pin through in ``test_mode``, and in the shift mode both reset pins
+       must be held at 1.
      - scan shift simulation through every chain
    * - R9
      - A lane gated when idle stopped its bank's clock in the cycles in which the extractor read it,
@@ -172,9 +172,10 @@ none, and the test or run that covers it.
        waited for an acknowledge that never came, and a request level still high after the reset
        started a stale access.
      - serious
-     - The clk_trk reset holds the answer level high until the request level is seen low. A request
-       caught by the reset is acknowledged without effect, and no stale request starts an access. The
-       host restores its configuration after the reset.
+     - The clk_trk reset holds the answer level high until the request level is seen low, and a
+       request is launched only while the answer level is seen low. A request caught by the reset is
+       acknowledged once, and no stale request starts an access. The host restores its configuration
+       after the reset.
      - bench run: ``rst_trk_n`` in each cycle of a register transfer
    * - R20
      - An early ``smp_first`` in a set other than the first leaves the products of the abandoned beats

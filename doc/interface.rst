@@ -89,14 +89,16 @@ otherwise.
 
 A set is 64 beats, and beat j carries elements 4j to 4j+3. The beat with ``smp_first`` high is beat 0,
 and the next 63 transferred beats must have ``smp_first`` low. The channelizer must start sets at least
-80 cycles apart and must offer the beats of a set so that its last beat is transferred within 80
-cycles of its first offered beat. Bubbles alone cost at most 10 cycles a set, so a source without gaps
-meets this rule. An interval is INTERVAL_SETS sets, and its boundary is the transfer of beat 63 of its
-last set.
+80 cycles apart and must offer the beats of a set so that its last beat is transferred within 80 cycles
+of its first offered beat. Bubbles alone cost at most 10 cycles a set, so a source without gaps meets
+this rule. After an early ``smp_first``, the set's 80 cycles and the 80 cycles to the next set count
+from the restarting beat. An interval is INTERVAL_SETS sets, and its boundary is the transfer of beat 63
+of its last set.
 
 The block keeps framing state only from accepted beats. It is unsynced after ``rst_trk_n`` and becomes
-synced (STATUS.SYNCED) at the first transferred beat with ``smp_first`` high, which starts set 0 of the
-first interval. The framing errors of section 6.2 set STATUS.FRAME_ERR.
+synced at the first transferred beat with ``smp_first`` high, which starts set 0 of the first interval.
+STATUS.SYNCED is set at the first edge after the transfer of that beat. Each framing error of section
+6.2 sets STATUS.FRAME_ERR at the second edge after the transfer of the beat that causes it.
 
 3.3 Sample values
 -----------------
@@ -144,12 +146,12 @@ low. The block ignores ``cfg_req`` while ``cfg_ack`` is high.
 
 When neither domain is in reset, ``cfg_ack`` rises within 8 clk_cfg cycles of the edge that captures
 ``cfg_req`` high, and falls at the edge after the one that captures ``cfg_req`` low. ``cfg_rdata`` is 0
-for a write. The port serves one access at a time. When a request follows the previous one at once, the
-bound includes up to 2 cycles of waiting for the crossing to return to idle. The access is performed on
-clk_trk after the edge that captures ``cfg_req`` high and before ``cfg_ack`` rises. The request fields
-cross in a holding register that is loaded when the request is launched and stays stable until it is
-answered, and the answer returns the same way. A write has taken effect when ``cfg_ack`` rises, and a
-read returns the value at the clk_trk edge at which it was performed.
+for a write. The port serves one access at a time. These 8 cycles include up to 2 cycles of waiting for
+the crossing to return to idle when a request follows the previous one at once. The access is performed
+on clk_trk after the edge that captures ``cfg_req`` high and before ``cfg_ack`` rises. The request
+fields cross in a holding register that is loaded when the request is launched and stays stable until it
+is answered, and the answer returns the same way. A write has taken effect when ``cfg_ack`` rises, and a
+read returns the value that the register holds just before the clk_trk edge at which it is performed.
 
 5.2 Register map
 ----------------
@@ -274,9 +276,10 @@ STATUS (0x007) reports the last finished pass and the framing.
    31     FRAME_ERR  W1C     0      a framing error has occurred, cleared by writing 1
    =====  =========  ======  =====  =========================================================
 
-OVERFLOW and WEAK load together when the last element of a pass has been measured and hold until the
-next pass ends. They count the flags of every element, in a fresh pass too. A pass cut by
-``rst_trk_n`` loads nothing. A write of 0 to bit 31, and a write to any other bit, has no effect.
+OVERFLOW and WEAK load together at edge b + 1047, where edge b transferred the boundary beat (section
+4), and hold until the next pass ends. They count the flags of every element, in a fresh pass too. A
+pass cut by ``rst_trk_n`` loads nothing. A write of 0 to bit 31, and a write to any other bit, has no
+effect.
 
 INFO (0x008) identifies the build.
 
@@ -315,7 +318,8 @@ behaviour under errors, limits and resets.
 6.1 Requests that meet
 ----------------------
 
-The table below gives the outcome where two requests can meet.
+The formatter reads CAL[e] at edge c − 2, where c is the cycle in which the command of e leaves. The
+table below gives the outcome where two requests can meet.
 
 .. table:: Requests that meet
 
@@ -435,11 +439,14 @@ below gives what is seen at the ports.
                                                 the reset takes effect
    rst_trk_n, next pass                         fresh
    rst_trk_n, registers                         every register returns to its reset value and STATUS to 0
-   rst_trk_n and a request captured before the  the request is acknowledged once. It was either performed
-   pin rises                                    before the reset took effect, or is answered without effect.
-                                                A read may then return any cfg_rdata, and a calibration write
-                                                may or may not be stored. The host must restore its
-                                                configuration after the reset
+   rst_trk_n and a request captured before the  the request is acknowledged once. A request captured before
+   pin rises                                    the pin falls, or up to 168 ns after it, was performed before
+                                                the reset took effect, is answered without effect, or waits
+                                                as a later one does. A request captured later waits until
+                                                clk_trk has left reset and is then performed normally. A read
+                                                answered without effect may return any cfg_rdata, and a
+                                                calibration write may or may not be stored. The host must
+                                                restore its configuration after the reset
    rst_trk_n and a request captured after the   the request waits until clk_trk has left reset and is then
    pin rises                                    performed normally
    rst_cfg_n, register port                     cfg_ack is low while the domain is in reset and no request is
@@ -450,6 +457,7 @@ below gives what is seen at the ports.
    cfg_req high when rst_cfg_n ends             taken as a new request
    ===========================================  =============================================================
 
-After either reset pin rises, ``cfg_ack`` for a request raised at once rises within 14 clk_cfg cycles of
-the rise of the pin, the extra time being the crossing's return to idle. In ``test_mode`` the reset
-synchronizers pass the pins through, and the shift mode holds both resets at 1.
+After either reset pin rises, ``cfg_ack`` for a request raised at once, or waiting since the reset, rises
+within 14 clk_cfg cycles of the rise of the pin, the extra time being the crossing's return to idle. In
+``test_mode`` the reset synchronizers pass the pins through, and in the shift mode both reset pins must
+be held at 1.

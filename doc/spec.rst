@@ -698,14 +698,15 @@ third-level net ``clknet_3_7_0_clk_trk_central_tap_net``, which drives 15 leaf b
 ``rst_trk_n`` and ``rst_cfg_n`` are active low and asynchronous at the pins. Each passes through its own
 two-flop synchronizer, and the logic of its domain is reset synchronously, so asserting a reset never
 changes a flop between clock edges. ``smp_ready`` and ``cfg_ack`` fall on the same edge as the logic
-behind them. In ``test_mode`` the synchronizers pass the pin through, and the shift mode holds both
-resets at 1.
+behind them. In ``test_mode`` the synchronizers pass the pin through, and in the shift mode both reset
+pins must be held at 1.
 
 A reset of one domain clears only that domain's logic. The clk_trk reset holds the register port's
 answer level high, and the clk_cfg side sees it at most 168 ns after the pin falls (four clk_trk edges
-and three clk_cfg edges, with one edge lost to metastability on each side). ``rst_trk_n`` must
-therefore stay low for at least 240 ns (6 clk_cfg cycles). ``rst_cfg_n`` must stay low for at least
-160 ns (4 clk_cfg cycles), which holds the request level low long enough for the clk_trk side to see it.
+and three clk_cfg edges, with one edge lost to metastability on each side). ``rst_trk_n`` must therefore
+stay low for at least 240 ns (6 clk_cfg cycles). ``rst_cfg_n`` must stay low for at least 160 ns (4
+clk_cfg cycles), which holds the request level low long enough for the clk_trk side to see it. The port
+launches a request toward clk_trk only while it sees the answer level low.
 
 What each reset does at the ports is specified in the interface specification, section 6.
 

@@ -238,10 +238,15 @@ foreach inst [concat $port_buffers $first_buffers] {
 # channel to its port buffer, which repair on the placement estimate let
 # pass, and cmd_phase[2], routed and with the eight diodes of the route
 # stage's antenna rounds, reached 0.509 ns at sign-off (limit 0.5 ns).
+# Repair aims under the limits by the margins of the base's repair on global
+# routes, since routed wires come out longer than the estimate. With the
+# bound alone, run C8's Revision B left repeater wire9389 at 0.512 ns, its
+# driver about 660 um of route away.
 estimate_parasitics -placement
 puts "Before repair"
 report_commands
-repair_design -max_wire_length 500 -verbose
+repair_design -max_wire_length 500 -slew_margin $::env(GRT_SLEW_MARGIN) -cap_margin $::env(GRT_CAP_MARGIN) \
+  -verbose
 puts "After repair"
 report_commands
 

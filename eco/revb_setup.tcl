@@ -8,7 +8,7 @@ read_sdc $::env(BTK_ROOT)/constraints/btk_revb_func.sdc
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]
 
-source $::env(PLATFORM_DIR)/setRC.tcl
+set_wire_parasitics
 set_dont_use $::env(DONT_USE_CELLS)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)

@@ -205,6 +205,36 @@ foreach inst $port_buffers {
   $inst setPlacementStatus PLACED
 }
 
+# A chain whose straight course from its first buffer to its port crosses a
+# south row macro gets a repeater at the corner of its way down the channel,
+# level with the first buffer and above its port. Repair places repeaters on
+# a straight course, which crosses the macro, and legalization then moves
+# them to the strips above and below it. On the base's detailed routes of
+# run C9 a repeater so moved to the south strip under the calibration table
+# was routed round the table, about 1.75 times its estimated length, and
+# read 0.47 ns on the extraction where the estimate on the global routes
+# gave 0.31 ns.
+set corner_buffers {}
+foreach port_buffer $port_buffers first_buffer $first_buffers {
+  lassign [$first_buffer getLocation] first_x first_y
+  lassign [$port_buffer getLocation] port_x port_y
+  foreach macro $south_row {
+    set box [[$block findInst [lindex $macro 2]] getBBox]
+    if {min($first_x, $port_x) < [$box xMax] && max($first_x, $port_x) > [$box xMin]
+        && $first_y > [$box yMax] && $port_y < [$box yMin]} {
+      set buffer [insert_buffer -buffer_cell sky130_fd_sc_hd__buf_16 -load_pins [list [$port_buffer getName]/A] \
+        -location [list [expr {$port_x / 1000.0}] [expr {$first_y / 1000.0}]] \
+        -buffer_name revb_corner -net_name revb_corner_net]
+      lappend corner_buffers [$block findInst [get_full_name $buffer]]
+      break
+    }
+  }
+}
+puts "Channel corners: [llength $corner_buffers] repeaters"
+if {"NULL" in $corner_buffers} {
+  error "a channel corner repeater was not found by name"
+}
+
 # =============================================================================
 # Repair
 # =============================================================================
@@ -224,7 +254,7 @@ foreach net [$block getNets] {
   }
   $net setDoNotTouch 1
 }
-foreach inst [concat $port_buffers $first_buffers] {
+foreach inst [concat $port_buffers $first_buffers $corner_buffers] {
   $inst setDoNotTouch 0
   foreach iterm [$inst getITerms] {
     if {[$iterm isOutputSignal]} {

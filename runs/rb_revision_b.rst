@@ -416,3 +416,63 @@ skew 0.419 ns at ss, and eco_cells 166 as the frozen check counts them. The hand
 Revision B were read back (``runs/handoff_readback.rst``, section H5), and ``runs/revb_pins.png``
 is redrawn from it. The pending row's reason at f943b73 named the base's misses only; it was
 corrected after this run to name the command net too.
+
+10. Study on run C9's detailed routes
+=====================================
+
+The command net miss of section 9 was studied on a copy of the rebuilt base's detailed routes
+(``5_2_route.odb`` of run C9, ``runs/c9_rebuild.rst``; the same database as run C5's), in a clone
+and build folder of its own, 6 threads, with ``BASE_DB`` pointed at the copy. This base still has
+the slew misses of the detailed routes, so only the command nets' figures and the ECO's counts
+mean anything here. It is a study, not a Revision B build: Revision B is built on the final base
+database.
+
+First, the pin stage of commit 326653e, which repairs on the base's wire estimate (0.22 fF/um)
+with the base's 20% slew and capacitance margins. The repair found the same work as with the
+platform's estimate and no margin (12 slew violations, 22 long wires, 34 buffers in 22 nets), and
+legalization moved a cell by up to 181 um. The worst command net on the final stage's extraction
+was the input of repeater ``wire9140`` at 0.467 ns, driven by ``wire9141`` about 660 um away. The
+three figures of that net show why the margins did not reach it:
+
+.. table:: Slew at ``wire9140/A``, ss
+
+   ======================================  ========
+   Parasitics                              Slew
+   ======================================  ========
+   placement estimate, final places        0.27 ns
+   estimate on the global routes           0.31 ns
+   extraction of the detailed routes       0.47 ns
+   ======================================  ========
+
+``wire9141`` stands above the calibration table at (1957.3, 495.0) um and ``wire9140`` in the south
+strip under it at (1746.2, 46.2) um. By their places, repair had put the repeaters of the phase
+chains on a straight course from the first buffers (about x = 2,200 um, above the east channel) to
+the pins at the west channel's mouth, across the calibration table, and legalization had moved
+those that fell on the table to the strips above and below it (the places before legalization were
+not written out). The route between them goes round the table through
+the west channel, about 1.75 times the estimated length, so no margin on an estimate that ignores
+the table holds it.
+
+Commit 21ebf4b gives each chain whose straight course crosses a south row macro a ``buf_16`` at the
+corner of its way down the channel, level with its first buffer and above its port, before the
+repair. On the same copy:
+
+.. table:: Revision B on C9's detailed routes, before and after the corner repeaters
+
+   ================================================  ===================  ===================
+   Figure                                            326653e              21ebf4b
+   ================================================  ===================  ===================
+   corner repeaters                                  none                 15
+   repair: long wires, buffers inserted              22, 34               33, 33
+   legalization's largest move                       181 um               40 um
+   route stage                                       976 s                491 s
+   worst command net slew (flow's extraction, ss)    0.467 ns             0.350 ns
+   command nets checked, checks over a limit         100, 0               114, 0
+   disturbed standard cells (``make eco-compare``)   184                  186
+   command setup slack (final stage, ss)                                  +2.24 ns
+   ================================================  ===================  ===================
+
+With the corners the worst command net is the input of a first buffer (``wire4736/A``), a base net
+that the ECO does not reroute. ``make eco-compare`` passed (48 added, 101 removed, 12 resized, 25
+moved; no flop, clock-tree cell or macro), and the final stage's own report gives the command ports
++2.24 ns of setup and +0.50 ns of hold slack at ss. Setup of the first run was not noted.

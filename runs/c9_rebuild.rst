@@ -1,0 +1,56 @@
+.. ---------------------------------------------------------------------------
+.. c9_rebuild.rst: run C9, the base rebuilt from an empty build folder
+.. ---------------------------------------------------------------------------
+
+====================================================
+C9: base revision rebuilt from an empty build folder
+====================================================
+
+Run C9 rebuilds the base revision by ``make`` in a clean clone of commit 44a9e4d with an empty
+build folder. Run C8's databases were built in stages at several commits and thread counts (run
+table), and a stage repeats exactly only at the thread count it was built with. From 44a9e4d on,
+``flow/flow.mk`` gives stages 5_5 the 12 threads and 5_6 to 6_final the 14 threads of C8 and every
+other stage 8, so one ``make`` from an empty folder is meant to repeat C8's databases. No flow
+source of a base stage changed after C8 (commit b9c8e4c). The stage groups were pinned to 8, 12 and
+14 cores as their thread counts.
+
+1. Stages to the first electrical round
+=======================================
+
+.. table:: Stage times, run C9 (``build/btk/logs/times.txt``)
+
+   ==================  ==========
+   stage               time
+   ==================  ==========
+   1_synth             about 90 s
+   2_1 to 2_4          13 s
+   3_1_place_gp        53 s
+   3_2_scan_stitch     6 s
+   3_3_place_resize    2,235 s
+   3_4_place_dp        20 s
+   4_cts               226 s
+   5_0_antennas        539 s
+   5_0_balance         152 s
+   5_1_grt             291 s
+   5_2_route           8,039 s
+   ==================  ==========
+
+The figures match run C5's, whose stages C6 and C8 continued, to the last digit printed: setup
+and hold after the repair of stage 5_1 are +0.47 and +0.13 ns, and the first report of stage
+5_4_electrical on the extraction of the detailed routes, and its first round's counts, read as in
+``runs/c5_release.rst``, section 2:
+
+.. code-block:: text
+
+   Electrical routed   slew   298 slow  114 fast, capacitance   2 slow   0 fast, setup 0.120 ns (TNS 0.000, 0 endpoints), hold 0.047 ns (TNS 0.000, 0 endpoints), antenna nets 0, cells 119400 (diodes 3100)
+   Round 1: 152 nets over 0.45 ns
+   Round 1: 155 cells new, resized or moved; 383 nets to route again
+
+The stages ran faster than on C5 (5_2: 8,039 s against 10,487 s).
+
+2. Not yet run
+==============
+
+Stage 5_4_electrical was still running when this record was written, and stages 5_5 to 6_final,
+the GDS, Revision B on the final database and both sign-offs have not run. Until they have, run
+C8's databases stand for the base, and whether C9 repeats them after stage 5_4 is not known.

@@ -22,7 +22,10 @@ and in `signoff/pending`; every other check passes (28), setup and hold at
 every corner and mode, capacitance, antenna, DRC and LVS among them. The
 own register skew limit (300 ps) is not met either. Revision B, rebuilt
 on C8, ends SIGNOFF OPEN on the same clock net and one command net segment
-(0.512 ns); 29 of its checks pass. The hand-off views of both revisions
+(0.512 ns); 29 of its checks pass. From commit 21ebf4b the ECO repairs the
+command nets on the base's wire estimate and margins, with a repeater at
+the corner of each route down a channel; it has not yet been built on a
+final base database (section Status). The hand-off views of both revisions
 were written from C8 and read back. RTL freeze is declared (section
 Status).
 
@@ -118,7 +121,15 @@ SRAM output's capacitance on its first pass but, buffering one more lane 2
 output in its second pass, pushed an extractor clock net over the slew
 limit.
 
-**Open** (the sign-off misses are also in `signoff/pending`):
+**Open** (the sign-off misses are also in `signoff/pending`, each row
+keyed to its failing items only):
+
+- Revision B with the ECO scripts of 21ebf4b has not been built on a final
+  base database or signed off; its figures above are run C8's at f943b73.
+  C8's build folder is not on this machine, so the base is being rebuilt
+  from an empty build folder (run C9, `runs/c9_rebuild.rst`), which repeats
+  C5's figures to the digit up to the first round of stage 5_4; whether it
+  repeats C8 after that is not known yet.
 
 - Slew: 11 pins over 0.5 ns at ss (none at tt or ff), worst 0.585 ns, all
   on one net (run C8's record, section 3): the second round's clock split
@@ -165,7 +176,16 @@ ends SIGNOFF OPEN btk_revb with 29 checks passed (frozen, slack, DRC and
 LVS among them) and electrical open on the base's clock net and one
 command net segment in the south channel (`wire9389/A`, 0.512 ns at ss):
 the pin stage bounds each segment at 500 um on the placement estimate, and
-this one's route came out longer.
+this one's route came out longer. A study on the rebuilt base's detailed
+routes (run T3, `runs/rb_revision_b.rst`, section 10) traced such
+segments to repeaters that repair puts on a straight course across the
+calibration table and legalization moves to the strips beyond it, so that
+their routes go round the table at about 1.75 times the estimated length.
+The ECO now repairs on the base's wire estimate with its 20% margins
+(commit 4e8f9fd) and first gives each chain whose straight course crosses
+a south row macro a repeater at the corner of its way down the channel
+(21ebf4b). On that study's base the worst command net went from 0.467 to
+0.350 ns by the flow's extraction, with 186 disturbed cells.
 
 **Hand-off.** `make handoff-base` and `make handoff-revb` wrote the views
 of both revisions from C8's databases and read every one back
@@ -206,7 +226,7 @@ placement and scan stitching with the constraint, grid and floorplan checks
 (`make ci-place`), `signoff run --early` on a legalized copy of that
 placement, and the scan shift and four-state reset runs on its netlist, each
 with its failing case (`make ci-gate`). `.ci/run` on a clean clone with an
-empty HOME passed in 837 s at commit 245b1be (8 cores, beside other runs); the commits after it change only records and the pending rows.
+empty HOME passed in 781 s at commit 326653e (6 cores, beside other runs).
 
 The whole flow and the sign-off are separate targets:
 
@@ -224,7 +244,10 @@ The whole flow and the sign-off are separate targets:
 | `make mutant-proofs` | formal equivalence proofs of surviving mutants 2, 91 and 93 under the interface's rules, each with a run that must fail (about a minute, not part of `make test`) |
 
 Each stage writes its database under `build/btk/` and is redone when the
-content of one of its sources changes. Every own check has a `-bad` target
+content of one of its sources changes. A stage repeats exactly only at the
+thread count it was built with, so stage 5_5 runs at 12 threads and stages
+5_6 to 6_final at 14, as in run C8, and every other stage at `THREADS` (8);
+`THREADS_<stage>=N` sets one stage's count. Every own check has a `-bad` target
 that must see it fail on a broken input kept in `tests/cases/`.
 
 ## Tools

@@ -476,3 +476,15 @@ With the corners the worst command net is the input of a first buffer (``wire473
 that the ECO does not reroute. ``make eco-compare`` passed (48 added, 101 removed, 12 resized, 25
 moved; no flop, clock-tree cell or macro), and the final stage's own report gives the command ports
 +2.24 ns of setup and +0.50 ns of hold slack at ss. Setup of the first run was not noted.
+
+``signoff run signoff/btk_revb.toml --only electrical -j 4`` on this study (204 s, output in the
+study's folder) names no command net pin among its 305 slow slew misses. The misses are the base's
+detailed-route misses, before its electrical rounds. With the pending rows keyed to
+``electrical:slew/*/ss_100C_1v60`` the check marked those two items open and failed the others,
+slew at tt and ff and capacitance at every corner, so the run ended SIGNOFF FAIL:
+
+.. code-block:: text
+
+   fail capacitance/shift/tt_025C_1v80: 1 pins over; worst u_lane1/u_bank/u_sram/dout0[27] 29.15 fF (at most 27.56)
+   fail slew/shift/ff_n40C_1v95: 114 pins over; worst u_lane0/u_bank/u_sram/addr0[7] 2.825 ns (at most 0.5), ANTENNA_138/DIODE 2.119 ns (at most 0.5)
+   fail slew/func/ss_100C_1v60: 305 pins over; worst u_lane0/u_bank/u_sram/addr0[7] 7.741 ns (at most 0.5), ANTENNA_138/DIODE 5.806 ns (at most 0.5) [open: ...]

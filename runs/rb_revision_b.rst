@@ -481,7 +481,7 @@ moved; no flop, clock-tree cell or macro), and the final stage's own report give
 study's folder) names no command net pin among its 305 slow slew misses. The misses are the base's
 detailed-route misses, before its electrical rounds. With the pending rows keyed to
 ``electrical:slew/*/ss_100C_1v60`` the check marked those two items open and failed the others,
-slew at tt and ff and capacitance at every corner, so the run ended SIGNOFF FAIL:
+slew at tt and ff and capacitance at ss and tt, so the run ended SIGNOFF FAIL:
 
 .. code-block:: text
 

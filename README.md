@@ -177,10 +177,11 @@ LVS among them) and electrical open on the base's clock net and one
 command net segment in the south channel (`wire9389/A`, 0.512 ns at ss):
 the pin stage bounds each segment at 500 um on the placement estimate, and
 this one's route came out longer. A study on the rebuilt base's detailed
-routes (run T3, `runs/rb_revision_b.rst`, section 10) traced such
-segments to repeaters that repair puts on a straight course across the
-calibration table and legalization moves to the strips beyond it, so that
-their routes go round the table at about 1.75 times the estimated length.
+routes (run T3, `runs/rb_revision_b.rst`, section 10) found the worst
+such segment's repeaters, by their places, on a straight course across the
+calibration table, moved by legalization to the strips above and below it,
+so that the route goes round the table at about 1.75 times the estimated
+length.
 The ECO now repairs on the base's wire estimate with its 20% margins
 (commit 4e8f9fd) and first gives each chain whose straight course crosses
 a south row macro a repeater at the corner of its way down the channel

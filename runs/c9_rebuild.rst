@@ -33,6 +33,7 @@ source of a base stage changed after C8 (commit b9c8e4c). The stage groups were 
    5_0_balance         152 s
    5_1_grt             291 s
    5_2_route           8,039 s
+   5_4_electrical      8,001 s
    ==================  ==========
 
 The figures match run C5's, whose stages C6 and C8 continued, to the last digit printed: setup
@@ -45,12 +46,15 @@ and hold after the repair of stage 5_1 are +0.47 and +0.13 ns, and the first rep
    Electrical routed   slew   298 slow  114 fast, capacitance   2 slow   0 fast, setup 0.120 ns (TNS 0.000, 0 endpoints), hold 0.047 ns (TNS 0.000, 0 endpoints), antenna nets 0, cells 119400 (diodes 3100)
    Round 1: 152 nets over 0.45 ns
    Round 1: 155 cells new, resized or moved; 383 nets to route again
+   Round 1: 0 router violations
+   Round 1: 1147 disconnected diodes taken out
+   Electrical round1   slew    76 slow    0 fast, capacitance   1 slow   0 fast, setup 0.085 ns (TNS 0.000, 0 endpoints), hold 0.049 ns (TNS 0.000, 0 endpoints), antenna nets 0, cells 118658 (diodes 2278)
 
-The stages ran faster than on C5 (5_2: 8,039 s against 10,487 s).
+Stage 5_4_electrical took 8,001 s (C5: 11,810 s), and 5_2 8,039 s (C5: 10,487 s).
 
 2. Not yet run
 ==============
 
-Stage 5_4_electrical was still running when this record was written, and stages 5_5 to 6_final,
-the GDS, Revision B on the final database and both sign-offs have not run. Until they have, run
-C8's databases stand for the base, and whether C9 repeats them after stage 5_4 is not known.
+When this record was written stage 5_5_electrical had started, and stages 5_6 to 6_final, the GDS,
+Revision B on the final database and both sign-offs had not run. Until they have, run C8's
+databases stand for the base, and whether C9 repeats them after stage 5_4 is not known.

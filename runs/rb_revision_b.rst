@@ -488,3 +488,11 @@ slew at tt and ff and capacitance at ss and tt, so the run ended SIGNOFF FAIL:
    fail capacitance/shift/tt_025C_1v80: 1 pins over; worst u_lane1/u_bank/u_sram/dout0[27] 29.15 fF (at most 27.56)
    fail slew/shift/ff_n40C_1v95: 114 pins over; worst u_lane0/u_bank/u_sram/addr0[7] 2.825 ns (at most 0.5), ANTENNA_138/DIODE 2.119 ns (at most 0.5)
    fail slew/func/ss_100C_1v60: 305 pins over; worst u_lane0/u_bank/u_sram/addr0[7] 7.741 ns (at most 0.5), ANTENNA_138/DIODE 5.806 ns (at most 0.5) [open: ...]
+
+The same ECO (commit d397932, whose ECO scripts are 21ebf4b's) was built once more, 3 threads, on a
+copy of C9's ``5_4_electrical.odb``, the base after its first electrical round, while stage 5_5 ran
+(study T4): 15 corner repeaters and 33 repair buffers, legalization's largest move 39.6 um, route
+stage 1,302 s, 114 command nets with 0 checks over a limit and the worst at 0.350 ns
+(``wire4766/A``, a first buffer's input), command setup +2.21 ns at ss (``cmd_phase[7]``), and
+``make eco-compare`` PASS with 187 disturbed standard cells (49 added, 101 removed, 12 resized, 25
+moved). No sign-off was run on it.

@@ -52,9 +52,25 @@ and hold after the repair of stage 5_1 are +0.47 and +0.13 ns, and the first rep
 
 Stage 5_4_electrical took 8,001 s (C5: 11,810 s), and 5_2 8,039 s (C5: 10,487 s).
 
-2. Not yet run
+2. Second electrical round
+==========================
+
+Stage 5_5_electrical (12 threads on 12 cores) took 6,582 s (C6: 10,939 s). Its report on the
+first round's result and its round read as in ``runs/c6_second_round.rst``, to the last digit
+printed:
+
+.. code-block:: text
+
+   Electrical routed   slew    76 slow    0 fast, capacitance   1 slow   0 fast, setup 0.085 ns (TNS 0.000, 0 endpoints), hold 0.049 ns (TNS 0.000, 0 endpoints), antenna nets 0, cells 118658 (diodes 2278)
+   Round 1: 50 nets over 0.45 ns
+   Electrical SRAM output u_lane2/u_bank/u_sram/dout0[29] over its capacitance limit, setup slack 4.533 ns: buffer at the pin
+   Round 1: 188 cells new, resized or moved; 403 nets to route again
+   Round 1: 0 router violations
+   Round 1: 214 disconnected diodes taken out
+   Electrical round1   slew    18 slow    0 fast, capacitance   2 slow   0 fast, setup 0.083 ns (TNS 0.000, 0 endpoints), hold 0.046 ns (TNS 0.000, 0 endpoints), antenna nets 0, cells 118641 (diodes 2086)
+
+3. Not yet run
 ==============
 
-When this record was written stage 5_5_electrical had started, and stages 5_6 to 6_final, the GDS,
-Revision B on the final database and both sign-offs had not run. Until they have, run C8's
-databases stand for the base, and whether C9 repeats them after stage 5_4 is not known.
+When this record was written stage 5_6_electrical had started, and stages 5_7 to 6_final, the GDS,
+Revision B on the final database and both sign-offs had not run.

@@ -69,8 +69,26 @@ printed:
    Round 1: 214 disconnected diodes taken out
    Electrical round1   slew    18 slow    0 fast, capacitance   2 slow   0 fast, setup 0.083 ns (TNS 0.000, 0 endpoints), hold 0.046 ns (TNS 0.000, 0 endpoints), antenna nets 0, cells 118641 (diodes 2086)
 
-3. Not yet run
+3. Third electrical round
+=========================
+
+Stage 5_6_electrical (14 threads on 14 cores) took 3,641 s (C8: 8,465 s), and its report and
+round read as in ``runs/c8_electrical_eco.rst``, section 1, to the last digit printed:
+
+.. code-block:: text
+
+   Electrical routed   slew    18 slow    0 fast, capacitance   2 slow   0 fast, setup 0.083 ns (TNS 0.000, 0 endpoints), hold 0.046 ns (TNS 0.000, 0 endpoints), antenna nets 0, cells 118641 (diodes 2086)
+   Round 1: 27 nets over 0.45 ns
+   Electrical SRAM output u_lane2/u_bank/u_sram/dout0[12] over its capacitance limit, setup slack 4.480 ns: buffer at the pin
+   Electrical SRAM output u_lane2/u_bank/u_sram/dout0[9] over its capacitance limit, setup slack 4.801 ns: buffer at the pin
+   Electrical u_extract/transport_data_1\[25\]                             0.570 ns: unchanged: group only 83 um away
+   Round 1: 25 cells new, resized or moved; 62 nets to route again
+   Round 1: 0 router violations
+   Round 1: 19 disconnected diodes taken out
+   Electrical round1   slew     3 slow    0 fast, capacitance   1 slow   0 fast, setup 0.083 ns (TNS 0.000, 0 endpoints), hold 0.049 ns (TNS 0.000, 0 endpoints), antenna nets 0, cells 118658 (diodes 2089)
+
+4. Not yet run
 ==============
 
-When this record was written stage 5_6_electrical had started, and stages 5_7 to 6_final, the GDS,
-Revision B on the final database and both sign-offs had not run.
+When this record was written stage 5_7_electrical_eco had started, and the GDS, Revision B on the
+final database and both sign-offs had not run.

@@ -128,8 +128,8 @@ keyed to its failing items only):
   base database or signed off; its figures above are run C8's at f943b73.
   C8's build folder is not on this machine, so the base is being rebuilt
   from an empty build folder (run C9, `runs/c9_rebuild.rst`), which repeats
-  C5's figures to the digit through stage 5_4 and C6's through stage 5_5;
-  whether it repeats C8 after that is not known yet.
+  C5's figures to the digit through stage 5_4, C6's through stage 5_5 and
+  C8's through stage 5_6; its ECO stage 5_7 and the GDS have not yet run.
 
 - Slew: 11 pins over 0.5 ns at ss (none at tt or ff), worst 0.585 ns, all
   on one net (run C8's record, section 3): the second round's clock split

@@ -87,8 +87,65 @@ round read as in ``runs/c8_electrical_eco.rst``, section 1, to the last digit pr
    Round 1: 19 disconnected diodes taken out
    Electrical round1   slew     3 slow    0 fast, capacitance   1 slow   0 fast, setup 0.083 ns (TNS 0.000, 0 endpoints), hold 0.049 ns (TNS 0.000, 0 endpoints), antenna nets 0, cells 118658 (diodes 2089)
 
-4. Not yet run
+4. Electrical ECO stage and finishing
+=====================================
+
+Stage 5_7_electrical_eco (14 threads) took 2,324 s (C8: 4,879 s), and its passes read as in
+``runs/c8_electrical_eco.rst``, section 3, to the last digit printed:
+
+.. code-block:: text
+
+   Electrical ECO routed   slew     3 slow    0 fast, capacitance   1 slow   0 fast, setup 0.083 ns (TNS 0.000, 0 endpoints), hold 0.013 ns (TNS 0.000, 0 endpoints), antenna nets 0, cells 118658 (diodes 2089)
+   Electrical ECO SRAM output u_lane2/u_bank/u_sram/dout0[7] over its capacitance limit: 30.92 fF at slow (limit 27.56 fF)
+   Electrical ECO SRAM output u_lane2/u_bank/u_sram/dout0[23] over its capacitance limit: 28.06 fF at slow (limit 27.56 fF)
+   Electrical ECO routed: 896 SRAM output checks, 2 over
+   Electrical ECO u_extract/transport_data_1\[25\]                   0.570 ns: buffer beside sky130_fd_sc_hd__sdfxtp_4 (0.569 ns at its pin)
+   Electrical ECO: 1 driver buffers, 2 SRAM output buffers
+   Electrical ECO: 3 cells new, resized or moved; 6 nets to route again
+   Electrical ECO eco      slew     0 slow    0 fast, capacitance   1 slow   0 fast, setup 0.083 ns (TNS 0.000, 0 endpoints), hold 0.013 ns (TNS 0.000, 0 endpoints), antenna nets 0, cells 118662 (diodes 2090)
+   Electrical ECO SRAM output u_lane2/u_bank/u_sram/dout0[3] over its capacitance limit: 31.16 fF at slow (limit 27.56 fF)
+   Electrical ECO eco1: 896 SRAM output checks, 1 over
+   Electrical ECO pass 2: 1 cells new, resized or moved; 2 nets to route again
+   Electrical ECO eco2     slew    11 slow    0 fast, capacitance   0 slow   0 fast, setup 0.083 ns (TNS 0.000, 0 endpoints), hold 0.013 ns (TNS 0.000, 0 endpoints), antenna nets 0, cells 118666 (diodes 2093)
+   Electrical ECO eco2: 896 SRAM output checks, 0 over
+
+Stage 6_final took 72 s and the GDS 84 s. ``make picture`` on the ECO stage's database drew a
+``runs/layout.png`` equal byte for byte to the one drawn from run C8. By every figure read, C9's
+final database is C8's.
+
+5. Revision B on the final database
+===================================
+
+``make revb eco-compare eco-compare-bad revb-sdc-check revb-sdc-check-bad`` at commit d397932
+(ECO scripts of 21ebf4b; 8 threads on 8 cores) built Revision B on C9's ``6_final.odb`` in
+626 s (pin stage 41 s, route 511 s, final stage 74 s) beside the base sign-off. Every target
+passed:
+
+.. code-block:: text
+
+   Command chains: 88 repeaters and 13 antenna diodes removed
+   Channel corners: 15 repeaters
+   [INFO RSZ-0038] Inserted 33 buffers in 33 nets.
+   max displacement           39.6 u
+   Command nets: 114 nets, 0 checks violated, worst slew 0.362 ns at wire4736/A (slow, limit 0.500 ns)
+
+   Class          added   removed   resized     moved     total
+   clock              0         0         0         0         0
+   flop               0         0         0         0         0
+   other             49       101        12        25       187
+   macro              0         0         0         0         0
+   Disturbed standard cells 187, cap 1000 (physical-only cells not counted)
+   Pins changed 22: 22 allowed, 0 others
+   ECO compare: PASS
+
+   Revision B SDC check: PASS
+
+The final stage's own report gives the command ports +1.86 ns of setup (``cmd_phase[7]``) and
++0.64 ns of hold (``cmd_element[7]``) at ss. The worst command net is the input of a chain's first buffer
+(``wire4736/A``), one of the 12 base cells that the ECO resizes. ``make revb-picture`` drew
+``runs/revb_pins.png`` from this database.
+
+6. Not yet run
 ==============
 
-When this record was written stage 5_7_electrical_eco had started, and the GDS, Revision B on the
-final database and both sign-offs had not run.
+When this record was written both sign-offs had started.

@@ -253,11 +253,11 @@ none, and the test or run that covers it.
      - run F2: ``make clock-tree`` and the sign-off clocks check (``runs/f2_closure.rst``); the
        expectation derived again from the levels of run F5's tree (4.6 ns ss, 1.7 ns ff), met by
        run F6 (``runs/f6_post_route_eco.rst``, section 3), and from the levels of run C5's tree
-       (4.1 ns ss, 1.5 ns ff), met by C5 (4.143 and 1.507 ns), C6 (4.090 and 1.490 ns) and C8 (4.094
-       and 1.492 ns); port skew passes at sign-off on each (C5: 0.341 ns at ss,
+       (4.1 ns ss, 1.5 ns ff), met by C5 (4.143 and 1.507 ns), C6 (4.090 and 1.490 ns), C8 and C9
+       (4.094 and 1.492 ns); port skew passes at sign-off on each (C5: 0.341 ns at ss,
        ``runs/c5_release.rst``, sections 3 and 4; C6, whose second electrical round split clock
-       nets: 0.416 ns, ``runs/c6_second_round.rst``, sections 3 and 4; C8: 0.420 ns,
-       ``runs/c8_electrical_eco.rst``, section 4)
+       nets: 0.416 ns, ``runs/c6_second_round.rst``, sections 3 and 4; C8 and C9: 0.420 ns,
+       ``runs/c8_electrical_eco.rst``, section 4, ``runs/c9_rebuild.rst``, section 6)
    * - B7
      - A buffer at every SRAM pin would not fix the slew misses of run F1, most of which were on short
        nets with X1 drivers and on nets loaded by antenna diodes, and would add cells to passing nets.
@@ -273,7 +273,8 @@ none, and the test or run that covers it.
        the command nets are repaired and rerouted.
      - ``runs/rb_revision_b.rst``: command port slack at ss on the ECO database (C5, section 7: clock
        arrival 4.572 ns at the latest command flop, +2.65 ns of slack; C6, section 8, with a repeater
-       more on each long command net: +2.35 ns; C8, section 9: +1.90 ns); sign-off of Revision B
+       more on each long command net: +2.35 ns; C8, section 9: +1.90 ns; on C9, with corner repeaters
+       in the channels: +1.86 ns, ``runs/c9_rebuild.rst``, section 5); sign-off of Revision B
    * - B9
      - ``smp_ready`` has no stated budget and would keep 4.8 ns in Revision B.
      - minor

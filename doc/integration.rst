@@ -15,13 +15,14 @@ the south. Two revisions are delivered. The base revision sends the phase comman
 Revision B moves them to the middle third of the south edge and widens two port budgets, and is
 otherwise the same routed design (interface specification, section 2).
 
-Figures in these notes come from the routed database of run C8 (run C6's second electrical round
-followed by a third round and an electrical ECO stage) and from the base hand-off views that ``make
-handoff-base`` wrote from it, and from Revision B's database built on it and the views that ``make
-handoff-revb`` wrote, unless another run is named. Run C8 is not signed off: slew on one extractor
-clock net (11 pins at the slow corner) is open, and in Revision B one command net segment too (the
-block's README lists them), so these views are those of the best routed database, not of a
-signed-off one.
+Figures in these notes come from the routed database of run C9 (the base rebuilt from an empty
+build folder, with three electrical rounds after the detailed routes and an electrical ECO stage,
+whose stage reports and sign-off repeat run C8's) and from the base hand-off views that ``make
+handoff-base`` wrote from it, and from Revision B's database built on it with the ECO scripts of
+commit 21ebf4b and the views that ``make handoff-revb`` wrote, unless another run is named. Neither
+revision is signed off: slew on one extractor clock net (11 pins at the slow corner) is open in
+both (the block's README lists it), so these views are those of the best routed database, not of
+a signed-off one.
 
 2 Hand-off Views
 ================
@@ -70,7 +71,8 @@ that corner. The header of each file gives the arrivals that it uses.
 Pins are 1 um deep at the die edge. North and south pins are met2 (0.28 um wide, 2.76 um pitch), east
 and west pins are met3 (0.30 um wide, 2.72 um pitch). The table below gives each group's edge and span
 in run F1. A span on the north or south edge is the x range of the pin centres, and on the east or west
-edge the y range, both from the block's origin, read from each revision's abstract of run C5 (the pins did not move in C6 or C8).
+edge the y range, both from the block's origin, read from each revision's abstract of run C5 (the command and scan output spans read the same in
+run C9's abstracts).
 
 .. table:: Pins by edge
 
@@ -105,13 +107,13 @@ views as pins without arcs.
 data with the block against the block's mean register arrival, since every port budget is counted from
 it.
 
-The table below gives, for run C8, the mean register arrival from an ideal edge at the clock pin, the
+The table below gives, for run C9, the mean register arrival from an ideal edge at the clock pin, the
 shortest and longest register arrival that the timing views carry (``min_clock_tree_path`` and
 ``max_clock_tree_path``, rising edge), and the mean that the hand-off SDC uses. Macros are left out of
 both means, which lie midway between early and late arrival with the 5% derates. The SDC mean also
 contains the delay of the SDC's ``sky130_fd_sc_hd__clkbuf_8`` driver into the clock pin.
 
-.. table:: Clock insertion delay, run C8, base revision
+.. table:: Clock insertion delay, run C9, base revision
 
    =======  ======  ========================  ===============  ===============  ========
    Clock    Corner  Mean from the pin (ns)    Shortest (ns)    Longest (ns)     SDC (ns)
@@ -124,11 +126,8 @@ contains the delay of the SDC's ``sky130_fd_sc_hd__clkbuf_8`` driver into the cl
    clk_cfg  ff      0.299                     0.292            0.306            0.348
    =======  ======  ========================  ===============  ===============  ========
 
-Run C6's second electrical round split nine clock tree nets whose slew was near or over the limit,
-which took the clk_trk means about 50 ps below C5's (4.089, 3.665 and 4.567 ns at ss, SDC 4.144 ns).
-Run C8's third round split three more and moved the means by 5 ps; its longest arrival at ss grew by
-49 ps (C6: 4.035, 3.541 and 4.408 ns, SDC 4.090 ns). Revision B's tree is frozen, and its views give the same figures within 2 ps (clk_trk at ss: mean
-4.039 ns, SDC 4.093 ns). The specification
+Revision B's tree is frozen, and its views give the same figures within 4 ps (clk_trk at ss: mean
+4.040 ns, longest 4.461 ns, SDC 4.095 ns). The specification
 (section 9.3) expects 4.1 ns at ss and 1.5 ns at ff within 15%, which the block's own check holds on
 the flow's extraction (4.094 and 1.492 ns). The clk_trk registers spread over 0.92 ns at ss by the
 block's own check: the sample capture and lane 0
@@ -189,7 +188,7 @@ not measured again on F6, C5 or C6.
 The block has one supply, VDD and VSS, joined only through the met5 straps of section 3.2. The
 sign-off static drop took each strap as fed at both ends, 1 um inside the west and east edges, and each
 SRAM at 6 mW. With those feeds the worst drop was 0.55% (9.92 mV, beside the lane 1
-bank) in run C8, against the
+bank) in run C9, against the
 specification's 3% per rail. The top must therefore join every strap at both the west and the east edge,
 or run its own met5 straps across the block on the same pitch and offset, which the abstract allows.
 The top's own drop up to those points adds to the block's, so the two must share the 3%.
@@ -205,20 +204,20 @@ west and 10.88 um (four rows) north and south between its core and its edge, whi
 9 Read-back
 ===========
 
-Every view of both revisions was read back once from the C8 databases by ``make handoff-base`` and ``make handoff-revb``, as given
+Every view of both revisions was read back once from the C9 databases by ``make handoff-base`` and ``make handoff-revb``, as given
 below. The record of the run is kept with the runs.
 
 .. table:: Read-back checks
 
    ===========  ===========================================================  ==========================
-   View         Check                                                        Result, run C8
+   View         Check                                                        Result, run C9
    ===========  ===========================================================  ==========================
    LEF          placed in a test top: class, size, every pin and its shape   pass
                 against the database, edges, obstructions, supply straps
    GDS          top cell, outline, every pin label inside its LEF pin, pin   pass
                 shapes, met5 only inside the supply straps
    SPEF         every driver with a load annotated, each corner              pass
-   SDC          port slack on the hand-off netlist and SPEF against the      within 2.1 ps
+   SDC          port slack on the hand-off netlist and SPEF against the      within 0.9 ps
                 mode SDC on the database, without derates, both modes
    Liberty      port slack of the view in the test top against the netlist   within 0.4 ps, reset pins
                 and SPEF, without derates or drivers                         left out
@@ -232,11 +231,11 @@ the mode SDC measures from the arrival of one register, which the derates move.
 10 Scan and Test
 ================
 
-Scan replaces every flop (5,359 in C8). The table below gives the chains. Shift runs both clocks at
+Scan replaces every flop (5,359 in C9). The table below gives the chains. Shift runs both clocks at
 25 MHz with ``scan_en`` and ``test_mode`` at 1 and both resets held at 1. ``scan_en`` and ``test_mode``
 must be 0 in function, and the timing views assume so.
 
-.. table:: Scan chains, run C8
+.. table:: Scan chains, run C9
 
    ======  =================================  =======  ==========
    Chain   Pins                               Clock    Flops
@@ -254,7 +253,7 @@ test the host must reset both domains and write all 256 calibration words again 
 =======================
 
 The SRAMs have only a typical view, which the block times at every corner with an extra 10% derate.
-The internal setup and hold figures of the block, the power (102.7 mW in C8, 53.9 mW of it in the SRAMs)
+The internal setup and hold figures of the block, the power (102.7 mW in C9, 53.9 mW of it in the SRAMs)
 and the SRAMs' share of the static drop rest on it and are estimates. The port arcs of the timing views
 and the insertion delays of section 4 run through no SRAM, since every input is captured in a flop at its
 pin and every output comes straight from a flop. The means leave the SRAM clock pins out.

@@ -319,3 +319,41 @@ traced in either run. The hand-off SDC's mean clk_trk arrival, with the SDC's cl
 on Revision B. ``make handoff-check-bad`` on C8's base views saw each broken view fail as in section
 H3: 196 SDC differences, three Liberty differences, four LEF and three GDS faults, and three
 unannotated drivers of the SPEF (``build/handoff_check_bad_c8.log``, exit 0).
+
+H6: hand-off views of C9, both revisions
+========================================
+
+``make handoff-base handoff-revb HANDOFF_THREADS=2 HANDOFF_JOBS=3`` in run C9's clone at commit
+d397932, on 7 cores after the base sign-off, wrote and read back the views of C9's final database
+(``runs/c9_rebuild.rst``) and of Revision B built on it with the ECO scripts of 21ebf4b, in 6 min
+55 s. Every check of both revisions passed (no FAIL line in either ``check/readback.txt``).
+
+.. list-table:: Read-back of run C9, worst difference from the block
+   :header-rows: 1
+
+   * - View
+     - Base revision
+     - Revision B
+   * - LEF in a test top (size, 224 pins, edges, obstructions li1 to met4, met5 open, 44 VDD and 45 VSS straps)
+     - pass, 222 signal pins, 0 off their edge
+     - pass, 222 signal pins, 0 off their edge
+   * - GDS (top cell, outline, 224 labels inside their pins, 8,204 met5 shapes inside the straps)
+     - pass
+     - pass
+   * - SDC, both modes, port slack without derates, 5 ps
+     - 0.9 ps at ss, 0.3 ps at tt, 0.6 ps at ff
+     - 0.9 ps at ss, 0.5 ps at tt, 0.5 ps at ff
+   * - Liberty in the test top, port slack, 5 ps, reset pins left out
+     - 0.4 ps at ss, 0.3 ps at tt, 0.3 ps at ff
+     - 0.4 ps at ss, 0.3 ps at tt, 0.3 ps at ff
+   * - SPEF, every loaded driver annotated
+     - pass, each corner
+     - pass, each corner
+
+The base figures equal C8's (section H5). The hand-off SDC's mean clk_trk arrival, with the SDC's
+clock driver, is 4.094 ns at ss, 2.272 ns at tt and 1.492 ns at ff on the base revision and 4.095,
+2.272 and 1.492 ns on Revision B; the timing views' longest clk_trk arrival at ss is 4.457 ns on
+the base and 4.461 ns on Revision B.
+``make handoff-check-bad`` on C9's base views saw each broken view fail as in section H3: 196 SDC
+differences, three Liberty differences, four LEF and three GDS faults, and three unannotated
+drivers of the SPEF (``build/handoff_check_bad_c9.log``, exit 0).

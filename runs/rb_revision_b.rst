@@ -496,3 +496,16 @@ stage 1,302 s, 114 command nets with 0 checks over a limit and the worst at 0.35
 (``wire4766/A``, a first buffer's input), command setup +2.21 ns at ss (``cmd_phase[7]``), and
 ``make eco-compare`` PASS with 187 disturbed standard cells (49 added, 101 removed, 12 resized, 25
 moved). No sign-off was run on it.
+
+11. Revision B on run C9
+========================
+
+Revision B with the ECO scripts of 21ebf4b was built on C9's final database, which repeats C8's,
+and signed off at commit d397932 (``runs/c9_rebuild.rst``, sections 5 and 6). The pin stage found
+the same work as on the studies (15 corner repeaters, 33 repair buffers in 33 nets, largest
+legalization move 39.6 um); 114 command nets were checked on the final stage's extraction with 0
+checks over a limit and the worst at 0.362 ns (``wire4736/A``); ``make eco-compare`` passed with
+187 disturbed standard cells and the Revision B SDC check passed. The sign-off ended SIGNOFF OPEN
+btk_revb with electrical open on the base's 11 slow pins alone (worst 0.5827 ns); no command net
+pin is over a limit. Command setup is +1.86 ns and hold +0.64 ns at ss by the final stage's report
+(C8's build: +1.90 and +0.65 ns).

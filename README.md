@@ -12,84 +12,83 @@ extractor turns the finished sums into magnitude and phase, two Kalman engines
 update the tracks, and a formatter adds each element's calibration offset. The
 block is one flat level in sky130hd at 83.3 MHz with seven OpenRAM SRAMs.
 
-The best routed design is run C8 (`runs/c8_electrical_eco.rst`): run
-C6's second electrical round (`runs/c6_second_round.rst`) followed by a
-third round and an electrical ECO stage, built up to commit b9c8e4c and
-signed off at f943b73. **The design is not signed off**: the base
-sign-off ends SIGNOFF OPEN with slew open on one extractor clock net (11
-pins at the slow corner, worst 0.585 ns), as listed below (section Status)
-and in `signoff/pending`; every other check passes (28), setup and hold at
-every corner and mode, capacitance, antenna, DRC and LVS among them. The
-own register skew limit (300 ps) is not met either. Revision B, rebuilt
-on C8, ends SIGNOFF OPEN on the same clock net and one command net segment
-(0.512 ns); 29 of its checks pass. From commit 21ebf4b the ECO repairs the
-command nets on the base's wire estimate and margins, with a repeater at
-the corner of each route down a channel; it has not yet been built on a
-final base database (section Status). The hand-off views of both revisions
-were written from C8 and read back. RTL freeze is declared (section
+The best routed design is run C9 (`runs/c9_rebuild.rst`): one `make`
+from an empty build folder at commit 44a9e4d, whose every stage report,
+through three electrical rounds after the detailed routes and an
+electrical ECO stage, reads as in runs C5, C6 and C8 to the last digit,
+and whose sign-off repeats C8's. The sign-off runs of both revisions
+were made at commit d397932. **The design is not signed off**: the base sign-off
+ends SIGNOFF OPEN with slew open on one extractor clock net (11 pins at
+the slow corner, worst 0.585 ns), as listed below (section Status) and
+in `signoff/pending`; every other check passes (28, the lock by
+`signoff run --only lock` in the working copy), setup and hold at every
+corner and mode, capacitance, antenna, DRC and LVS among them. The
+own register skew limit (300 ps) is not met either. Revision B, built on
+C9 by the ECO scripts of commit 21ebf4b, ends SIGNOFF OPEN on the same
+11 pins of the base's clock net alone; 29 of its checks pass, and no
+command net pin is over a limit. The hand-off views of both revisions
+were written from C9 and read back. RTL freeze is declared (section
 Status).
 
 ![Layout](runs/layout.png)
 
-The picture shows run C8's routed database after the electrical ECO
-stage and before fill: four lane banks in the north row, the engine state banks and the
+The picture shows run C9's routed database after the electrical ECO
+stage and before fill (the same picture, byte for byte, as run C8's): four lane banks in the north row, the engine state banks and the
 calibration table in the south row, logic in red and flops in blue. `make
 picture` draws it. `runs/revb_pins.png` shows Revision B's south-edge pins and
-command routes on its database rebuilt on C8 (`make revb-picture`).
+command routes on its database built on C9 (`make revb-picture`).
 
 ## Targets and results
 
-The table below compares the specification's targets with run C8's
-measurements. Unless another source is named, figures come from run C8
-(`runs/c8_electrical_eco.rst`): a copy of run C6's build folder (stages up
-to 5_4_electrical run C5's, with stages up to detailed placement run C2's,
-the tree stage to detailed routing at commit a127499 and the first
-electrical stage at aa30e5b; the second electrical stage 5_5 C6's at
-66c3da7), the third electrical stage 5_6 at b98ff11 and the ECO stage 5_7
-and finishing at b9c8e4c (14 threads); sign-off by `signoff run --record
--j 4` at f943b73 (`runs/signoff/c8_signoff.txt`), at ss_100C_1v60 with 5%
-OCV and extracted parasitics unless a corner is named.
+The table below compares the specification's targets with run C9's
+measurements. Unless another source is named, figures come from run C9
+(`runs/c9_rebuild.rst`): one `make` from an empty build folder at commit
+44a9e4d (8 threads to stage 5_4, 12 in 5_5, 14 from 5_6 on); sign-off by
+`signoff run --record -j 4` at d397932 (`runs/signoff/c9_signoff.txt`),
+at ss_100C_1v60 with 5% OCV and extracted parasitics unless a corner is
+named.
 
 | Target | Limit | Measured, base revision | Source |
 |---|---|---|---|
-| clk_trk setup | 12.0 ns period, slack at least 0 | +0.082 ns at ss (engine 0 operand select into multiplier 1); met at every corner and mode | sign-off slack, C8 (36 of 36 items) |
-| Hold, all corners and modes | slack at least 0 | +0.048 ns worst (ff, a lane 3 write data flop into a scan data input of engine 1's multiplier) | sign-off slack, C8 |
-| Scan shift at 25 MHz | setup slack at least 0 | +3.40 ns at ss | sign-off slack, shift mode, C8 |
-| Port registers within the mean clock arrival | 0.5 ns (with macros) | 0.420 ns at ss, 0.198 ns at tt, 0.118 ns at ff (clk_trk) | sign-off clocks, C8 (16 of 16 items) |
-| Clock pin slew at tt_025C_1v80 | 150 ps | 109.58 ps worst, 0 of 5,359 pins over | sign-off clocks, C8 |
-| Slew | 0.5 ns | 11 pins over at ss on one extractor clock net (worst 0.585 ns), 0 at tt, 0 at ff; not met | sign-off electrical, C8 |
-| Capacitance | Liberty limits, SRAM outputs 27.56 fF | 0 pins over (worst lane 0 `dout0[28]`, 26.29 fF at ss) | sign-off electrical, C8 |
-| Antenna | none | 0 nets | sign-off antenna, C8 |
-| update_cycles | at most 1,264 | 1,050 | sign-off goals (bench workload run), C8 |
-| set_cycles | at most 80 | 73 | sign-off goals (bench workload run), C8 |
-| latency_cycles | at most 32 | 26 | `make latency` beside C8 (RTL unchanged since d11d08d's findings B1 and B2) |
-| RTL line and branch coverage | 90% | 99.0% lines, 97.5% branches | sign-off coverage, C8 (3 of 3 items) |
-| Utilization | 46% | 50.34% routed (cells and taps with macros, fill and decap left out) | `make utilization`, C8 |
-| Outline | frozen, die 4,467,700 to 4,512,600 um2 | core 3,623.88 x 1,210.40 um, die 3,644.12 x 1,232.16 um (4,490,139 um2) | sign-off goals, C8 |
-| Scan chains | every flop, 7 + 1 chains, no SRAM access in shift | 5,359 flops, chains of 747 to 748 and 129, all flushed; every SRAM select at 1 | `make scan-shift`, C8 netlist |
-| Control outputs after reset | never unknown | known at every edge from the fifth after reset | `make reset-sim`, C8 netlist |
-| clk_trk insertion delay | 4.1 ns ss, 1.5 ns ff, within 15% (specification, section 9.3, from the tree's levels) | 4.094 ns ss, 1.492 ns ff (register mean, each corner on its own extraction) | `make clock-tree`, C8 |
-| Register clock skew (own limit) | 300 ps | 0.915 ns ss, 0.328 ns ff; every macro clock pin within 0.271 ns of the register mean; not met | `make clock-tree`, C8 |
-| IR drop | 3% per rail | 0.551% (9.92 mV), fed at both ends of every met5 strap | sign-off ir, C8 |
-| DRC and LVS | clean | DRC passed (3 of 3 items), LVS matched (SRAMs as the kit's black boxes), routing passed | sign-off drc, lvs and routing, C8 |
-| Power (workload run) | | 102.72 mW at tt (53.9 mW of it in the SRAMs) | sign-off power, C8 |
-| Mutation check | the sign-off's bar | passed, with four surviving mutants noted (2, 91, 93, 108); 2 and 91 proved equivalent at their units' outputs, 93 only under an assumption the specification does not state, 108 undecided | sign-off mutants, C8; `make mutant-proofs` (`runs/m1_mutant_survivors.rst`) |
+| clk_trk setup | 12.0 ns period, slack at least 0 | +0.082 ns at ss (engine 0 operand select into multiplier 1); met at every corner and mode | sign-off slack, C9 (36 of 36 items) |
+| Hold, all corners and modes | slack at least 0 | +0.048 ns worst (ff, a lane 3 write data flop into a scan data input of engine 1's multiplier) | sign-off slack, C9 |
+| Scan shift at 25 MHz | setup slack at least 0 | +3.40 ns at ss | sign-off slack, shift mode, C9 |
+| Port registers within the mean clock arrival | 0.5 ns (with macros) | 0.420 ns at ss, 0.198 ns at tt, 0.118 ns at ff (clk_trk) | sign-off clocks, C9 (16 of 16 items) |
+| Clock pin slew at tt_025C_1v80 | 150 ps | 109.58 ps worst, 0 of 5,359 pins over | sign-off clocks, C9 |
+| Slew | 0.5 ns | 11 pins over at ss on one extractor clock net (worst 0.585 ns), 0 at tt, 0 at ff; not met | sign-off electrical, C9 |
+| Capacitance | Liberty limits, SRAM outputs 27.56 fF | 0 pins over (worst lane 0 `dout0[28]`, 26.29 fF at ss) | sign-off electrical, C9 |
+| Antenna | none | 0 nets | sign-off antenna, C9 |
+| update_cycles | at most 1,264 | 1,050 | sign-off goals (bench workload run), C9 |
+| set_cycles | at most 80 | 73 | sign-off goals (bench workload run), C9 |
+| latency_cycles | at most 32 | 26 | `make latency` beside C9 (RTL unchanged since d11d08d's findings B1 and B2) |
+| RTL line and branch coverage | 90% | 99.0% lines, 97.5% branches | sign-off coverage, C9 (3 of 3 items) |
+| Utilization | 46% | 50.34% routed (cells and taps with macros, fill and decap left out) | `make utilization`, C9 |
+| Outline | frozen, die 4,467,700 to 4,512,600 um2 | core 3,623.88 x 1,210.40 um, die 3,644.12 x 1,232.16 um (4,490,139 um2) | sign-off goals, C9 |
+| Scan chains | every flop, 7 + 1 chains, no SRAM access in shift | 5,359 flops, chains of 747 to 748 and 129, all flushed; every SRAM select at 1 | `make scan-shift`, C9 netlist |
+| Control outputs after reset | never unknown | known at every edge from the fifth after reset | `make reset-sim`, C9 netlist |
+| clk_trk insertion delay | 4.1 ns ss, 1.5 ns ff, within 15% (specification, section 9.3, from the tree's levels) | 4.094 ns ss, 1.492 ns ff (register mean, each corner on its own extraction) | `make clock-tree`, C9 |
+| Register clock skew (own limit) | 300 ps | 0.915 ns ss, 0.328 ns ff; every macro clock pin within 0.271 ns of the register mean; not met | `make clock-tree`, C9 |
+| IR drop | 3% per rail | 0.551% (9.92 mV), fed at both ends of every met5 strap | sign-off ir, C9 |
+| DRC and LVS | clean | DRC passed (3 of 3 items), LVS matched (SRAMs as the kit's black boxes), routing passed | sign-off drc, lvs and routing, C9 |
+| Power (workload run) | | 102.72 mW at tt (53.9 mW of it in the SRAMs) | sign-off power, C9 |
+| Mutation check | the sign-off's bar | passed, with four surviving mutants noted (2, 91, 93, 108); 2 and 91 proved equivalent at their units' outputs, 93 only under an assumption the specification does not state, 108 undecided | sign-off mutants, C9; `make mutant-proofs` (`runs/m1_mutant_survivors.rst`) |
 
-Revision B, built from C8's final database with the ECO scripts of
-commit f943b73 (`runs/rb_revision_b.rst`, section 9) and signed off by
-`signoff run signoff/btk_revb.toml --record -j 4`
-(`runs/signoff/c8_revb_signoff.txt`):
+Revision B, built on C9's final database with the ECO scripts of commit
+21ebf4b at commit d397932 (`runs/c9_rebuild.rst`, section 5) and signed
+off by `signoff run signoff/btk_revb.toml --record -j 4`
+(`runs/signoff/c9_revb_signoff.txt`):
 
 | Target | Limit | Measured, Revision B | Source |
 |---|---|---|---|
-| Disturbed standard cells | at most 1,000, no flop added, tree unchanged | 177 (39 added, 101 removed, 12 resized, 25 moved); no flop, clock-tree cell or macro changed; only the 22 command pins moved | `make eco-compare` (`runs/signoff/c8_revb_eco_compare.txt`); sign-off frozen (8 of 8 items) and goal eco_cells: 166 (at most 1,000), as the frozen check counts them |
-| Command output budget | 6.6 ns | +1.90 ns setup, +0.65 ns hold at ss (ECO's own report) | `build/revb/logs/revb_final.log` |
+| Disturbed standard cells | at most 1,000, no flop added, tree unchanged | 187 (49 added, 101 removed, 12 resized, 25 moved); no flop, clock-tree cell or macro changed; only the 22 command pins moved | `make eco-compare` (`runs/signoff/c9_revb_eco_compare.txt`); sign-off frozen (8 of 8 items) and goal eco_cells: 180 (at most 1,000), as the frozen check counts them |
+| Command output budget | 6.6 ns | +1.86 ns setup, +0.64 ns hold at ss (ECO's own report) | `build/revb/logs/revb_final.log` |
+| Command net slew | 0.5 ns | 0.362 ns worst (`wire4736/A`), 0 of 114 command nets over a slew or capacitance limit, by the flow's extraction at ss | `build/revb/reports/revb_command_nets.rpt` |
 | Revision B port budgets | exactly 6.6 ns on `cmd_*` and `smp_ready`, 5.4 ns on the sample inputs | 121 functional-mode port delays at those budgets, the rest as the base | `make revb-sdc-check` |
 | Setup and hold | slack at least 0 | +0.082 ns setup at ss, +0.048 ns hold worst (ff); met at every corner and mode | sign-off slack |
-| Slew | 0.5 ns | 12 pins over at ss: the base's 11 on the extractor clock net (worst 0.583 ns) and one command net repeater input (`wire9389/A`, 0.512 ns); 0 at tt and ff; not met | sign-off electrical |
+| Slew | 0.5 ns | 11 pins over at ss, all on the base's extractor clock net (worst 0.583 ns); no command net pin; 0 at tt and ff; not met | sign-off electrical |
 | Capacitance | Liberty limits | 0 pins over | sign-off electrical |
 | Antenna, DRC, LVS | none, clean | antenna 0 nets; DRC passed (3 of 3 items); LVS matched (SRAMs as black boxes) | sign-off antenna, drc, lvs |
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF OPEN btk_revb: 29 passed; open: electrical | `runs/signoff/c8_revb_signoff.txt` |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF OPEN btk_revb: 29 passed (lock by `--only lock` in the working copy); open: electrical | `runs/signoff/c9_revb_signoff.txt` |
 
 ## Status
 
@@ -119,20 +118,15 @@ ran a third round (3 pins left, on a flop at its largest drive) and an ECO
 stage after the rounds (5_7_electrical_eco), which closed slew and every
 SRAM output's capacitance on its first pass but, buffering one more lane 2
 output in its second pass, pushed an extractor clock net over the slew
-limit.
+limit; run C9 rebuilt that layout from an empty build folder and repeated
+it.
 
 **Open** (the sign-off misses are also in `signoff/pending`, each row
 keyed to its failing items only):
 
-- Revision B with the ECO scripts of 21ebf4b has not been built on a final
-  base database or signed off; its figures above are run C8's at f943b73.
-  C8's build folder is not on this machine, so the base is being rebuilt
-  from an empty build folder (run C9, `runs/c9_rebuild.rst`), which repeats
-  C5's figures to the digit through stage 5_4, C6's through stage 5_5 and
-  C8's through stage 5_6; its ECO stage 5_7 and the GDS have not yet run.
-
 - Slew: 11 pins over 0.5 ns at ss (none at tt or ff), worst 0.585 ns, all
-  on one net (run C8's record, section 3): the second round's clock split
+  on one net (`runs/c8_electrical_eco.rst`, section 3, and
+  `runs/c9_rebuild.rst`, section 6), in both revisions: the second round's clock split
   buffer `electrical_split_59`, a `clkbuf_16` just south of lane 2's SRAM
   output pins, into seven leaf buffers of the extractor's clock. The ECO
   stage's second pass rerouted it while it routed a buffer at lane 2
@@ -156,42 +150,31 @@ keyed to its failing items only):
   proof for 108 (`runs/m1_mutant_survivors.rst`). No legal stimulus was
   found that shows any of them at the ports.
 
-Run C8's figures are those of the flow at b9c8e4c, and Revision B's of
-its ECO scripts at f943b73.
+Run C9's figures are those of the flow at 44a9e4d (no base stage's
+source changed after b9c8e4c), and Revision B's of its ECO scripts at
+21ebf4b.
 
-**Revision B** (`eco/`, `signoff/btk_revb.toml`, `runs/rb_revision_b.rst`,
-sections 7 to 9) is built from the base's final database. On C5 its first
-build failed its cap (1,440 disturbed cells) because its pin stage renamed
-619 base diodes to close the gaps in their numbering; the gaps are now
-held with placeholders while `repair_antennas` runs
-(`flow/antenna_names.tcl`). On C5, rebuilt so, two of its command nets
-were just over the slew limit; the pin stage now keeps every command net
-within 500 um of wire (commit 8ba9e2e). Rebuilt on C6, it disturbs 191
-standard cells (53 added, 101 removed, 12 resized, 25 moved; no flop,
-clock-tree cell or macro), moves only the 22 command pins, and gives the
-command ports +2.35 ns of setup slack at ss by its own report; its
-sign-off ended OPEN on the base's misses only. Rebuilt on C8, it disturbs
-177 standard cells, gives the command ports +1.90 ns, and its sign-off
-ends SIGNOFF OPEN btk_revb with 29 checks passed (frozen, slack, DRC and
-LVS among them) and electrical open on the base's clock net and one
-command net segment in the south channel (`wire9389/A`, 0.512 ns at ss):
-the pin stage bounds each segment at 500 um on the placement estimate, and
-this one's route came out longer. A study on the rebuilt base's detailed
-routes (run T3, `runs/rb_revision_b.rst`, section 10) found the worst
-such segment's repeaters, by their places, on a straight course across the
-calibration table, moved by legalization to the strips above and below it,
-so that the route goes round the table at about 1.75 times the estimated
-length.
-The ECO now repairs on the base's wire estimate with its 20% margins
-(commit 4e8f9fd) and first gives each chain whose straight course crosses
-a south row macro a repeater at the corner of its way down the channel
-(21ebf4b). On that study's base the worst command net went from 0.467 to
-0.350 ns by the flow's extraction, with 186 disturbed cells.
+**Revision B** (`eco/`, `signoff/btk_revb.toml`, `runs/rb_revision_b.rst`)
+is built from the base's final database in three stages, on the base
+back end's wire estimate (0.22 fF/um). The pin stage moves the 22 command
+pins to the middle third of the south edge, takes out the base's command
+repeater chains, gives each chain whose straight course crosses a south
+row macro a `buf_16` at the corner of its way down the channel, and
+repairs the command nets with the base's 20% slew and capacitance
+margins and at most 500 um of wire a segment; the route stage routes the
+changed nets and repairs antennas; the final stage fills, extracts
+and checks every command net's slew and capacitance on the extraction,
+and stops if a net's check is missing. The base's diode names are held
+while `repair_antennas` runs (`flow/antenna_names.tcl`), so that the ECO
+disturbs only the cells it changes. On C9 it disturbs 187 standard cells
+with no flop, clock-tree cell or macro, moves only the 22 command pins,
+and its command nets read at most 0.362 ns of slew; its sign-off ends
+OPEN on the base's clock net alone (table above).
 
 **Hand-off.** `make handoff-base` and `make handoff-revb` wrote the views
-of both revisions from C8's databases and read every one back
-(`runs/handoff_readback.rst`, section H5; C6's views in section H4);
-`doc/integration.rst` gives their figures.
+of both revisions from C9's databases and read every one back
+(`runs/handoff_readback.rst`, section H6); `doc/integration.rst` gives
+their figures.
 
 **Release 1.0** is commit b3c7d24 (tag `release-1.0`). Its databases,
 views and sign-off runs are run C5's, in the release clone's build folder:

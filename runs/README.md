@@ -31,6 +31,6 @@ stage does not give them.
 | C6 | 66c3da7 (stage 5_5_electrical, 12 threads) in C5's clone and build folder, stages to 5_4 C5's; finishing, Revision B (with 8ba9e2e's command net repair, 8 threads) and sign-off at 0a5f65e | GDS, whole sign-off of both revisions (`--record -j 4`), hand-off views of both. 5_5 (second electrical round, clock nets split, 10,939 s): slew 76 → 18 / 0 pins at ss / ff by the flow's extraction, capacitance 2, antenna 0; sign-off of the base: SIGNOFF OPEN, 28 passed, open: electrical (18 / 0 / 0 slew pins at ss / tt / ff, worst 0.571 ns; 2 SRAM outputs over capacitance); Revision B: 191 disturbed cells, sign-off SIGNOFF OPEN, 29 passed, open: electrical (the base's misses only) | +0.083 by the flow's extraction; +0.082 at sign-off, met at every corner and mode | 0.000 | +0.046 (flow's extraction); +0.049 (ff) at sign-off, met at every corner and mode | 0 | 0 router violations; 0 sign-off DRC faults | 685,304 um2 cells and taps (118,641 cells with taps and diodes after 5_5) | `c6_second_round.rst` |
 | C7 | 22a9818 (stage 5_6_electrical, 4 threads) in a clone with a copy of C6's build folder, stages to 5_5 C6's | round 3 listed 27 nets over 0.45 ns and changed 25 cells (62 nets to route again), leaving the worst net (`transport_data_1[25]`, a flop at its largest drive into near loads) unchanged; stopped by hand in its first detailed route, since the stage's script changed (header) and stage 5_7 was added | | | | | | | `c6_second_round.rst`, section 6 |
 | C8 | b98ff11 (stage 5_6_electrical, 14 threads; a first start at 10 threads ended with the working session) and b9c8e4c (stage 5_7_electrical_eco with the exact SRAM output check, 14 threads) in C7's clone and build folder, stages to 5_5 C6's; sign-off and Revision B at f943b73 | GDS, whole sign-off of both revisions (`--record -j 4`), hand-off views. 5_6 (third round, 8,465 s): slew 18 → 3 / 0 pins at ss / ff, SRAM outputs over 2 → 2 (exact check); 5_7 first run (b98ff11): 0 / 0 by its figures, but the sign-off found lane 2 `dout0[23]` at 28.06 fF, under 1 fF over and so missing from the violator list; 5_7 again (b9c8e4c, 4,879 s): pass 1 slew 0, one SRAM output pushed over, pass 2 buffered it and disturbed an extractor clock split net (11 pins, 0.585 ns at ss at sign-off); sign-off of the base: SIGNOFF OPEN, 28 passed, open: electrical (that net only; every SRAM output within its limit); Revision B rebuilt on it: 177 disturbed cells, SIGNOFF OPEN, 29 passed, open: electrical (the base's net and one command net segment, 0.512 ns); hand-off views of both read back | +0.083 by the flow's extraction | 0.000 | +0.013 (flow's extraction) | 0 | 0 router violations | 118,666 cells with taps and diodes after 5_7 | `c8_electrical_eco.rst` |
-| C9 | 44a9e4d (stage thread counts of C8 by default) in a clean clone with an empty build folder, 8 threads to 5_4 | stage 5_6 written (5_2 8,039 s, 5_4 8,001 s, 5_5 6,582 s, 5_6 3,641 s) and 5_7 running when recorded; 5_1 and every figure of 5_4 equal C5's to the digit (on the detailed routes slew 298 / 114 pins at ss / ff; after the round 76 / 0, capacitance 1), of 5_5 C6's (18 / 0, capacitance 2) and of 5_6 C8's (3 / 0, capacitance 1) | 5_1: +0.47 after repair; 5_6: +0.083 by the flow's extraction | 0.000 | 5_1: +0.13; 5_6: +0.049 | 0 | 0 router violations | 118,658 cells with taps and diodes after 5_6 | `c9_rebuild.rst` |
+| C9 | 44a9e4d (stage thread counts of C8 by default) in a clean clone with an empty build folder, 8 threads to 5_4, 12 in 5_5, 14 after; Revision B (ECO scripts of 21ebf4b), own checks, sign-off (`--record -j 4`) and hand-off at d397932 | GDS, whole sign-off of both revisions, hand-off views of both read back. Every stage report equals C5's (to 5_4), C6's (5_5) and C8's (5_6, 5_7) to the digit; 5_2 8,039 s, 5_4 8,001 s, 5_5 6,582 s, 5_6 3,641 s, 5_7 2,324 s; sign-off of the base: SIGNOFF OPEN as C8's (27 passed in the clone, lock passed in the working copy; open: electrical, the same 11 pins at ss on one extractor clock net, worst 0.585 ns); Revision B: 187 disturbed cells, worst command net 0.362 ns by the flow's extraction, SIGNOFF OPEN (28 passed in the clone, lock passed in the working copy; open: electrical, the base's 11 pins only, worst 0.583 ns) | +0.083 by the flow's extraction; +0.082 at sign-off, met at every corner and mode | 0.000 | +0.013 (flow's extraction); +0.048 (ff) at sign-off, met at every corner and mode | 0 | 0 router violations; 0 sign-off DRC faults | 118,666 cells with taps and diodes after 5_7 | `c9_rebuild.rst` |
 | T3 | 326653e, then 21ebf4b (corner repeaters in the channels): Revision B on a copy of C9's detailed routes (5_2), 6 threads; a study, not a Revision B build | Revision B final stage. Worst command net slew on the flow's extraction 0.467 ns with the base's estimate and margins alone, 0.350 ns with the corner repeaters; 184 and 186 disturbed cells; command setup +2.24 ns (21ebf4b) | | | | | | | `rb_revision_b.rst` section 10 |
 | T4 | d397932 (ECO scripts of 21ebf4b): Revision B on a copy of C9's first electrical round (5_4), 3 threads; a study, not a Revision B build | Revision B final stage. Worst command net slew on the flow's extraction 0.350 ns (114 nets, 0 over a limit); 187 disturbed cells; command setup +2.21 ns | | | | | | | `rb_revision_b.rst` section 10 |

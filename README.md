@@ -210,7 +210,7 @@ placement and scan stitching with the constraint, grid and floorplan checks
 (`make ci-place`), `signoff run --early` on a legalized copy of that
 placement, and the scan shift and four-state reset runs on its netlist, each
 with its failing case (`make ci-gate`). `.ci/run` on a clean clone with an
-empty HOME passed in 719 s at commit cfcd372 (6 cores, beside other runs); the commits after it change only the README and run records.
+empty HOME passed in 458 s at commit 7e557b2 (8 cores); the commits after it change only the README.
 
 The whole flow and the sign-off are separate targets:
 
